@@ -151,6 +151,8 @@ module glu #(
   logic                                ctrl_landed;
   logic [LOADERS-1:0]                  cfg_enable;
   logic [31:0]                         tile_count;
+  logic [LOADERS-1:0]                  stat_tile_q;
+  logic [2:0]                          stat_tile_sum;
   logic [31:0]                         fill_count;
   logic [68:0]                         status_copy;
 
@@ -273,15 +275,20 @@ module glu #(
   end
 
   // Count status events
+  // The tile pulses are registered first, so the adder does not start at the LOADER pins.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      stat_tile_q <= '0;
       tile_count <= '0;
       fill_count <= '0;
     end else begin
-      tile_count <= tile_count + 32'($countones(loader_stat_tile));
+      stat_tile_q <= loader_stat_tile;
+      tile_count <= tile_count + 32'(stat_tile_sum);
       fill_count <= fill_count + 32'(fill_valid_q);
     end
   end
+
+  assign stat_tile_sum = {2'b00, stat_tile_q[0]} + {2'b00, stat_tile_q[1]} + {2'b00, stat_tile_q[2]} + {2'b00, stat_tile_q[3]};
 
   glu_status_cdc #(.WIDTH(69)) u_status_cdc (
     .clk         (clk),
@@ -350,11 +357,10 @@ module glu #(
     end
   end
 
+  // Load the fill data every cycle: an enable from l1_valid would fan out to 522 flops within its input budget
   always_ff @(posedge clk) begin
-    if (l1_valid) begin
-      fill_addr_q <= l1_addr;
-      fill_data_q <= l1_data;
-    end
+    fill_addr_q <= l1_addr;
+    fill_data_q <= l1_data;
   end
 
   // Pass the texture bus through both stations
