@@ -1,0 +1,151 @@
+# Gather-load unit: synthesis and layout
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+LANES   ?= 4
+BUILD   ?= build
+LEVELS  := loader smem glu
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/levels.mk
+
+FLOW_DIR := flow
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*+/d' $(RTL_LIST) 2>/dev/null)
+OUTLINE  := $(BUILD)/outline.tcl
+LAYOUT_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE_CELLS))
+
+export FLOW_DIR RTL_LIST LAYOUT_DONT_USE THREADS LANES
+
+.PHONY: all place ci-flow clean tool-versions FORCE
+all: place
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# Smallest flow for continuous integration: SMEM placed, with its DEF and netlist
+# The first global placement checks constraints, macros and supplies on the way.
+ci-flow: $(BUILD)/smem/6_place.odb
+
+# Write a hash of files and settings; the stamp changes only when the hash does
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run one layout stage of a level, with its log and run time
+# Stages leave scan enable and test mode free, so that repair also sees the shift paths; a
+# fourth argument of func times the functional mode alone.
+# $(call layout_stage,LEVEL,SCRIPT,NAME[,func])
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "flow: $(1) $(3)"
+	@start=$$(date +%s); \
+	$(call level_env,$(1)) $(if $(4),,GLU_TEST_FREE=1) $(call pnr_run,$(FLOW_DIR)/$(2),$(BUILD)/$(1)/logs/$(3).log) \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(3).time
+endef
+
+level_env = LEVEL=$(1) TOP=$(TOP_$(1)) RESULTS=$(BUILD)/$(1) OUTLINE=$(OUTLINE) \
+	NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC_FUNC=$(SDC_FUNC_$(1)) \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(1)) SCAN_CHAINS="$(SCAN_CHAINS_$(1))" \
+	PLACE_DENSITY=$(PLACE_DENSITY_$(1)) BLACKBOXES="$(BLACKBOXES_$(1))" WIRE_RC="$(WIRE_RC_$(1))"
+
+# Files and settings that every layout stage of a level reads
+stage_files = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/util.tcl $(SDC_FUNC_$(1)) $(MACRO_LIBS_$(1))
+stage_settings = $(call level_env,$(1)) $(SCAN_TWINS) $(LAYOUT_DONT_USE) $(LAYOUT_LIBS)
+
+# Stages of every level, each with its database
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/2_pdn.odb
+place-$(1): $(BUILD)/$(1)/reports/place_timing.rpt
+
+# Synthesis
+$(BUILD)/$(1)/synth.stamp: $(SYNTH_MACRO_LIBS_$(1)) FORCE
+	$$(call write_stamp,$(RTL_LIST) $$(RTL_FILES) tools/synth.tcl $(SDC_FUNC_$(1)) $(SYNTH_MACRO_LIBS_$(1)),$(LANES) $(TOP_$(1)) $(BLACKBOXES_$(1)) $(DONT_USE_CELLS) $(SYNTH_LIBS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	@echo "flow: $(1) synthesis, LANES = $(LANES)"
+	@$(call level_env,$(1)) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_LEFS="$(foreach vt,$(SYNTH_VTS),$(call cell_lef,$(vt)))" \
+	  MACRO_LEFS="$(SYNTH_MACRO_LEFS_$(1))" MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
+	  $(call synth_run,$(BUILD)/$(1)/logs/synth.log) || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+
+# Floorplan: die, macros, pins, taps
+$(BUILD)/$(1)/1_floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v $(OUTLINE) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_$(1).tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)) $(TAP_DISTANCE) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(FENCE_DENSITY))
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp
+	$$(call layout_stage,$(1),floorplan.tcl,1_floorplan)
+
+# Power grid
+$(BUILD)/$(1)/2_pdn.stamp: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	$$(call write_stamp,$$< $(FLOW_DIR)/pdn.tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)))
+
+$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/2_pdn.stamp
+	$$(call layout_stage,$(1),pdn.tcl,2_pdn)
+
+# Scan flops in place of plain ones
+$(BUILD)/$(1)/3_scan_insert.stamp: $(BUILD)/$(1)/2_pdn.odb FORCE
+	$$(call write_stamp,$$< $(FLOW_DIR)/scan_insert.tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)))
+
+$(BUILD)/$(1)/3_scan_insert.odb: $(BUILD)/$(1)/3_scan_insert.stamp
+	$$(call layout_stage,$(1),scan_insert.tcl,3_scan_insert)
+
+# First global placement, with the checks of the constraints, macros and supplies
+$(BUILD)/$(1)/4_global_place.stamp: $(BUILD)/$(1)/3_scan_insert.odb FORCE
+	$$(call write_stamp,$$< $(FLOW_DIR)/global_place.tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)))
+
+$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/4_global_place.stamp
+	$$(call layout_stage,$(1),global_place.tcl,4_global_place)
+
+# Scan chains stitched by location
+$(BUILD)/$(1)/5_scan_stitch.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
+	$$(call write_stamp,$$< $(FLOW_DIR)/scan_stitch.tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)))
+
+$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/5_scan_stitch.stamp
+	$$(call layout_stage,$(1),scan_stitch.tcl,5_scan_stitch)
+
+# Timing-driven global and detailed placement
+$(BUILD)/$(1)/6_place.stamp: $(BUILD)/$(1)/5_scan_stitch.odb FORCE
+	$$(call write_stamp,$$< $(FLOW_DIR)/place.tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)))
+
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/6_place.stamp
+	$$(call layout_stage,$(1),place.tcl,6_place)
+
+# Placed timing at the slow corner
+$(BUILD)/$(1)/reports/place_timing.rpt: $(BUILD)/$(1)/6_place.odb $(FLOW_DIR)/report.tcl $$(call stage_files,$(1))
+	$$(call layout_stage,$(1),report.tcl,report,func)
+
+# Abstract and functional timing model for the top
+$(BUILD)/$(1)/abstract/$(TOP_$(1)).lef $(BUILD)/$(1)/abstract/$(TOP_$(1))_ss.lib &: $(BUILD)/$(1)/6_place.odb $(FLOW_DIR)/abstract.tcl $$(call stage_files,$(1))
+	$$(call layout_stage,$(1),abstract.tcl,abstract,func)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Outline of all levels from the synthesized partitions
+$(BUILD)/outline.stamp: $(BUILD)/loader/synth/loader.v $(BUILD)/smem/synth/smem.v FORCE
+	$(call write_stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/outline.tcl,$(LOADER_UTILIZATION) $(SMEM_UTILIZATION) $(LOADER_ASPECT) $(DIE_ASPECT) $(CORE_MARGIN) $(SRAM_GAP_MIN) $(BANK_CHANNEL) $(SMEM_EDGE) $(LOADER_GAP) $(STRIP_MIN) $(WEST_STRIP) $(CHANNEL) $(TAP_DISTANCE))
+
+$(OUTLINE): $(BUILD)/outline.stamp
+	tclsh $(FLOW_DIR)/outline.tcl $@ $(BUILD)/loader/synth/loader.v $(BUILD)/smem/synth/smem.v
+
+# Cell counts of every level
+.PHONY: cell-counts
+cell-counts: $(foreach level,$(LEVELS),synth-$(level))
+	@for level in $(LEVELS); do echo "$$level $$($(call synth_cells,$(BUILD)/$$level/synth)) cells"; done
+
+tool-versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(OUTLINE) $(BUILD)/outline.stamp
+
+FORCE:
+
