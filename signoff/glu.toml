@@ -1,0 +1,69 @@
+include = "signoff/glu.limits.toml"
+design = "designs/glu.json"
+
+[files]
+synth = "build/glu/synth/glu.v"
+def = "build/glu/final/glu.def"
+gds = "build/glu/final/glu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glu_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "glu_loader"
+lef = "build/loader/abstract/glu_loader.lef"
+gds = "build/loader/final/loader.gds"
+lib = { slow = "build/loader/abstract/glu_loader_ss.lib", typical = "build/loader/abstract/glu_loader_tt.lib", fast = "build/loader/abstract/glu_loader_ff.lib" }
+
+[[macro]]
+name = "glu_smem"
+lef = "build/smem/abstract/glu_smem.lef"
+gds = "build/smem/final/smem.gds"
+lib = { slow = "build/smem/abstract/glu_smem_ss.lib", typical = "build/smem/abstract/glu_smem_tt.lib", fast = "build/smem/abstract/glu_smem_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted at any time and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so that the tester drives the core reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_cdc.ctrl_req", "u_ctrl_cdc.ctrl_ack", "u_status_cdc.status_req", "u_status_cdc.status_ack"]
+reason = "request and acknowledge of the CTRL and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_cdc.ctrl_hold", "u_status_cdc.status_hold"]
+reason = "held while the request is pending and captured only when the synchronized request enables it"
+
+[[crossing]]
+scheme = "static"
+from = ["u_loader*.req_mask"]
+reason = "mask bits that no row slot can set are tied low inside the LOADER, so its timing view gives them no clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched into chains after global placement, while the RTL holds the scan ports with scan_out tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_readyout", "ahb_resp"]
+reason = "the AHB-Lite slave has no wait states and answers OKAY to every transfer"

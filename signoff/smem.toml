@@ -1,0 +1,74 @@
+include = "signoff/smem.limits.toml"
+design = "designs/smem.json"
+
+[files]
+synth = "build/smem/synth/smem.v"
+def = "build/smem/final/smem.def"
+gds = "build/smem/final/smem.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smem_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smem_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched into chains after global placement, while the RTL holds the scan ports with scan_out tied low"
+
+# Pin budgets, from the mean clock arrival at the partition's registers
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "crd*"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
