@@ -1,0 +1,92 @@
+# Continuous integration
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_DIR       := $(BUILD)/ci
+CI_LEVELS    := glu loader smem
+
+# Placed and stitched SMEM from the flow, as DEF and netlist
+PLACED_DEF_smem     ?= $(BUILD)/smem/6_place.def
+PLACED_NETLIST_smem ?= $(BUILD)/smem/6_place.v
+
+# Layout or netlist that the early sign-off judges at each level
+EARLY_glu    ?= $(BUILD)/glu/synth/glu.v
+EARLY_loader ?= $(BUILD)/loader/synth/loader.v
+EARLY_smem   ?= $(PLACED_DEF_smem)
+
+# Steps of each phase run side by side; the second phase reads what the flow built in the first
+CI_PHASE_1 := $(foreach level,$(CI_LEVELS),bench-$(level)) flow
+CI_PHASE_2 := equiv $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
+CI_STEPS   := $(CI_PHASE_1) $(CI_PHASE_2)
+
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+
+# Run every step, also after a failure, and count them
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/summary; passed=0; failed=0; \
+	for phase in "$(CI_PHASE_1)" "$(CI_PHASE_2)"; do \
+	  for step in $$phase; do \
+	    echo "ci: $$step started"; \
+	    { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-step-$$step > $(CI_DIR)/$$step.log 2>&1 \
+	      && echo 0 > $(CI_DIR)/$$step.status || echo $$? > $(CI_DIR)/$$step.status; } & \
+	  done; \
+	  wait; \
+	  for step in $$phase; do \
+	    echo "ci: ---- $$step"; \
+	    cat $(CI_DIR)/$$step.log; \
+	    if [ "$$(cat $(CI_DIR)/$$step.status)" = 0 ]; then \
+	      passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary; \
+	test $$failed -eq 0
+
+# Sources, design description and testbench of each level
+$(addprefix ci-step-bench-,$(CI_LEVELS)): ci-step-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
+
+# SMEM through global placement, and the other levels' synthesis
+ci-step-flow:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-flow synth-loader synth-glu
+	@for file in $(PLACED_DEF_smem) $(PLACED_NETLIST_smem) $(EARLY_glu) $(EARLY_loader); do \
+	  test -s $$file || { echo "ci: the flow left no $$file"; exit 1; }; \
+	done
+
+# Placed SMEM netlist against the RTL
+ci-step-equiv:
+	@$(if $(value equiv_run),true,echo "ci: tools/tools.mk defines no equiv_run"; exit 1)
+	$(call equiv_run,glu_smem,$(PLACED_NETLIST_smem),$(CI_DIR)/equiv_smem)
+
+# Constraints of each level on its synthesized netlist or placed layout
+$(addprefix ci-step-early-,$(CI_LEVELS)): ci-step-early-%:
+	@test -s $(EARLY_$*) || { echo "ci: no $(EARLY_$*) to judge"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_$*
+
+ci-step-floorplan-smem: check-floorplan-smem
+ci-step-floorplan-selftest: check-floorplan-selftest
+
+# Floorplan and scan targets of a placed level
+.PHONY: check-floorplan-loader check-floorplan-smem check-floorplan-glu check-floorplan-selftest
+check-floorplan-loader check-floorplan-smem check-floorplan-glu: check-floorplan-%:
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(call level_env,$*) FLOORPLAN_LEVEL=$* FLOORPLAN_DESIGN=$(or $(FLOORPLAN_DESIGN),$(PLACED_DEF_$*),$(BUILD)/$*/6_place.def) \
+	  $(call pnr_run,scripts/check_floorplan.tcl,$(CI_DIR)/floorplan_$*.log) || status=$$?; \
+	grep -E '^(PASS|FAIL|Reading|Found|Chains|[0-9]+ checks|FLOORPLAN)' $(CI_DIR)/floorplan_$*.log || true; \
+	exit $$status
+
+# Show that the check fails on SMEM with one bank flipped from MY to R0
+check-floorplan-selftest:
+	@mkdir -p $(CI_DIR)/selftest
+	@test -s $(PLACED_DEF_smem) || { echo "selftest: no $(PLACED_DEF_smem) to start from"; exit 1; }
+	sed -E '0,/(fakeram_256x128 \+ [A-Z]+ \( -?[0-9]+ -?[0-9]+ \)) FN ;/s//\1 N ;/' $(PLACED_DEF_smem) > $(CI_DIR)/selftest/smem_flipped.def
+	@if cmp -s $(PLACED_DEF_smem) $(CI_DIR)/selftest/smem_flipped.def; then echo "selftest: no MY bank to flip"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-smem FLOORPLAN_DESIGN=$(CI_DIR)/selftest/smem_flipped.def CI_DIR=$(CI_DIR)/selftest; then \
+	  echo "selftest: the check passed a flipped bank"; exit 1; \
+	fi
+	@grep -q '^FAIL orientation' $(CI_DIR)/selftest/floorplan_smem.log || { echo "selftest: the check failed, but not on the orientation"; exit 1; }
+	@echo "selftest: the check fails on the flipped bank, as it must"
