@@ -1,0 +1,169 @@
+=============
+Design review
+=============
+
+The GLU plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Each fault
+found is listed below with its fix and the run that covers it. R12 to R15 come
+from a second pass over the fixed plan. Runs named ``+test=...`` are runs of the
+testbench (see the plan's section on verification), and all of them pass on the
+RTL. An entry marked planned has no run or check yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Sixteen R0 macros in two rows of eight need 10 + 8 x 16.72 +
+       7 x 1.5 = 154.3 um in a 153 um wide SMEM, so two macros fall off the
+       die, and seven of them put 267 pins into a 1.5 um gap.
+     - high
+     - Four rows of four in mirrored pairs (MY west, R0 east) facing 20 um bank
+       channels. SMEM spans the die's height (153.85 by 351.54 um in a die of
+       252.61 by 353.43 um, derived from the first synthesis).
+     - SMEM floorplan and global placement in CI (an illegal macro fails).
+       ``scripts/check_floorplan.tcl`` on the placed SMEM in CI (16 banks, four
+       columns, MY and R0, bank channels of 20 um), which is seen to fail on a
+       flipped bank. SMEM global route congestion in a run record: planned.
+   * - R2
+     - The return lanes of LOADERs 0 and 3 ran beside SRAM rows in a 10 by
+       78 um strip with about 1,700 tracks for 2,320 wires.
+     - high
+     - A logic column along SMEM's west edge (45.89 um) holds each lane and
+       its register at its LOADER's band.
+     - SMEM placement timing at SS in the flow's reports. Congestion map and
+       lane path timing after routing, in a run record: planned.
+   * - R3
+     - The LOADER's own registers (5,646 scan flops, 2,058 um2) took 66% of
+       its 3,100 um2 estimate and left too little for its logic.
+     - medium
+     - The outline is derived from the first synthesis at 58% by
+       ``flow/outline.tcl`` (81.27 by 69.12 um).
+     - Run record of the first synthesis in runs/, the outline that the flow
+       derives from it, and the utilization check of
+       ``scripts/check_floorplan.tcl``.
+   * - R4
+     - At ``LANES = 8`` a LOADER still picked one row a cycle, and 8 entries
+       over the 7-cycle credit loop allow only 1.14 rows a cycle. The latency
+       of 21 cycles was counted on that wrong basis.
+     - high
+     - Two picks a cycle in different banks, and an 8-row staging register
+       per LOADER in SMEM, so 16 rows are held and the loop carries 16/7 rows
+       a cycle.
+     - ``+test=peak`` and ``+test=latency`` at ``LANES = 4``, the value
+       chosen. Protocol models (``make model``): planned.
+   * - R5
+     - Back to back at peak, a vector accepted when the tile before last
+       completed waited behind 16 picks of the previous vector, and its beat 0
+       came after 33 cycles.
+     - high
+     - A LOADER accepts the next vector only when its count of outstanding
+       rows is at most ``ACCEPT_LIMIT``, derived in the plan (8 at
+       ``LANES = 4``).
+     - ``+test=latency`` (back-to-back peak stream on all four LOADERs,
+       worst vector 29 cycles), ``+test=peak`` (400.0 cycles per 100 tiles)
+   * - R6
+     - With every CTRL enable clear at power-up, the root gate enables were 0
+       or unknown, so no reset edge reached the partitions and
+       ``idxN_ready`` and ``tileN_valid`` stayed unknown.
+     - high
+     - Every root clock gate is open while the core reset is active, up to
+       and including ``E3``.
+     - Four-state reset run (``glu_xcheck_tb``) with every enable clear,
+       ``+test=core_reset`` with LOADER 2 disabled
+   * - R7
+     - A LOADER with a closed gate kept ``idxN_ready`` high from a stopped
+       flop and lost the vector. Beat credits returned after the gate closed
+       were lost, and so was a fill to an idle SMEM.
+     - high
+     - ``idxN_ready`` is low while the enable is clear. A LOADER's gate closes
+       only when it is idle with all beat credits back, and the SMEM gate
+       opens for a fill and for any LOADER activity.
+     - ``+test=enable`` (each LOADER disabled in mid-traffic with late
+       credits), ``+test=fills`` (fills while every LOADER is disabled and
+       SMEM idle)
+   * - R8
+     - After a core reset alone the core copy of CTRL was either back at its
+       default while CTRL held the written value, or unknown until the next
+       write.
+     - medium
+     - The copy resets to 0 and the continuous handshake brings it to CTRL. A
+       LOADER accepts nothing before the first copy lands.
+     - ``+test=core_reset`` (CTRL = 0xB) and ``+test=fabric_reset``
+       (CTRL = 0xD)
+   * - R9
+     - Ports without ready lost transfers at reset edges, a fill just after
+       the release of ``rst_n``, a fill in flight at its assertion, and an
+       AHB-Lite write in the first cycle after the fabric reset, which a
+       two-flop synchronizer drops.
+     - medium
+     - The windows are stated in cycles. ``ahb_reset_n`` is synchronous to
+       ``hclk`` and timed, with no synchronizer.
+     - ``+test=core_reset`` (fills in cycles ``d - 3`` to ``d`` and 0 to 2,
+       credits in cycles 1 and 2 after the release), ``+test=fabric_reset``
+       (CTRL write in the first cycle after the reset)
+   * - R10
+     - Pass-through station 1 (544 flops, about 381 um2) did not fit above
+       SMEM beside the fill register, and 320 um of M7 (47 fF) exceeds the
+       46 fF limit of SDFHx1.
+     - medium
+     - Station 1 sits in the north strip above the LOADER column, the bus runs
+       on M7 over that column, and every bit has a strong driver.
+     - Top placement with pass-through timing at SS in the flow's reports.
+       Capacitance and slew check after routing: planned.
+   * - R11
+     - The kit's ``fakeram_256x128`` model ORs new data into the old word, so
+       a row filled twice reads back wrong.
+     - medium
+     - The project's own model of the macro replaces the word, and every level
+       uses it.
+     - ``+test=fills`` (rows filled twice, back to back and apart)
+   * - R12
+     - A fill delayed the last row of an older vector so that a younger tile
+       completed first and left first. With the order forced, the younger
+       tile's buffer could be reused before that tile left.
+     - high
+     - Tiles leave in acceptance order. A buffer is reused only when its tile
+       is the oldest, is complete and has started to leave.
+     - ``+test=order`` (alone and with the other LOADERs at peak). Protocol
+       models (order): planned.
+   * - R13
+     - A fill had moved from the fill register into SMEM when the SMEM gate
+       closed, before the SRAM write, and a later core reset lost it.
+     - high
+     - SMEM ``busy`` covers every fill stage up to the bank command register,
+       so the gate stays open until an accepted fill is written.
+     - ``+test=fills`` (fills to an idle SMEM, a core reset long after, then
+       a read back), ``+test=core_reset`` (assertion window)
+   * - R14
+     - A fabric reset changed CTRL while the core captured it, which could
+       leave enable bits metastable. A core reset did the same to the status
+       counters on their way to the fabric.
+     - medium
+     - Both crossings send from holding registers that the sending side's
+       reset does not change, reloaded only when the handshake is idle and
+       only after a settle wait that follows a reset of the sending side.
+     - ``+test=fabric_reset`` and ``+test=core_reset`` (the copies converge
+       after each reset). RTL simulation cannot show metastability, so the
+       settle wait is argued in the plan's section on crossings. Crossing
+       check on the routed top: planned.
+   * - R15
+     - The accept rule counted only rows already known, so after an idle
+       start a second vector was accepted in cycle 1 and its latency was 44.
+     - high
+     - An accepted vector counts 16 rows until its first request credit has
+       come back. Counting its distinct rows as soon as they are known is not
+       enough (see the plan's section on accepting the next vector).
+     - ``+test=latency`` (bursts of three vectors into an idle LOADER, the
+       second with nine distinct rows)
+
+The review also checked and found sound the 29-cycle latency of an idle LOADER
+at ``LANES = 4``, the absence of bubbles between batches and tiles at peak,
+tile-buffer reuse, the sustained rate of about 3.3 cycles a tile, progress for
+all-equal and one-bank vectors, the fill map, the IR-drop split, the 2,844 west
+pins against the M4 and M6 tracks, and an insertion delay of about 500 ps.

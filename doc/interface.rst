@@ -1,0 +1,577 @@
+=============
+GLU interface
+=============
+
+The GLU faces four tensor cores on its west edge, each with an index port and a
+tile port. The L1 fill/store port and the texture return bus enter on the north
+edge. The texture bus leaves on the south edge, where the AHB-Lite slave, the
+clocks, the resets and the scan ports also lie. Timing figures, pipeline depths
+and reset edges are defined in :doc:`plan`.
+
+Ports of ``glu``
+================
+
+``N`` runs from 0 to 3 and names the LOADER and its tensor core. Every port has
+a buffer in ``glu``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 18 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Notes
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, at least 8 core cycles
+   * - ``hclk``
+     - in
+     - 1
+     - ``fab_clk``
+     -
+   * - ``ahb_reset_n``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, asserted and released on ``hclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - both 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 23
+     -
+     - chain inputs, see the test section of :doc:`plan`
+   * - ``scan_out``
+     - out
+     - 23
+     -
+     - chain outputs
+   * - ``idxN_valid``
+     - in
+     - 1
+     - core
+     - vector offered
+   * - ``idxN_transpose``
+     - in
+     - 1
+     - core
+     - send this vector's tile transposed
+   * - ``idxN_row``
+     - in
+     - 192
+     - core
+     - index of slot ``s`` at ``[12s+11:12s]``, s = 0 to 15
+   * - ``idxN_ready``
+     - out
+     - 1
+     - core
+     - LOADER N takes a vector
+   * - ``tileN_valid``
+     - out
+     - 1
+     - core
+     - beat present, registered
+   * - ``tileN_beat``
+     - out
+     - 2
+     - core
+     - beat number 0 to 3, registered
+   * - ``tileN_data``
+     - out
+     - 512
+     - core
+     - row ``i`` of the beat at ``[128i+127:128i]``, registered
+   * - ``tileN_credit``
+     - in
+     - 1
+     - core
+     - a one-cycle pulse returns one beat credit
+   * - ``l1_valid``
+     - in
+     - 1
+     - core
+     - fill this cycle
+   * - ``l1_addr``
+     - in
+     - 10
+     - core
+     - group ``k`` of four rows
+   * - ``l1_data``
+     - in
+     - 512
+     - core
+     - row ``4k+j`` at ``[128j+127:128j]``
+   * - ``tex_in``
+     - in
+     - 544
+     - core
+     - texture return bus from the north
+   * - ``tex_out``
+     - out
+     - 544
+     - core
+     - ``tex_in`` of two cycles before
+   * - ``ahb_sel``
+     - in
+     - 1
+     - ``hclk``
+     - HSEL
+   * - ``ahb_write``
+     - in
+     - 1
+     - ``hclk``
+     - HWRITE
+   * - ``ahb_addr``
+     - in
+     - 12
+     - ``hclk``
+     - HADDR
+   * - ``ahb_trans``
+     - in
+     - 2
+     - ``hclk``
+     - HTRANS
+   * - ``ahb_size``
+     - in
+     - 3
+     - ``hclk``
+     - HSIZE, ignored
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - ``hclk``
+     - HWDATA
+   * - ``ahb_ready``
+     - in
+     - 1
+     - ``hclk``
+     - HREADY
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - ``hclk``
+     - HREADYOUT, always 1
+   * - ``ahb_resp``
+     - out
+     - 1
+     - ``hclk``
+     - HRESP, always 0 (OKAY)
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - ``hclk``
+     - HRDATA
+
+Index ports
+===========
+
+A vector is accepted at a rising edge of ``clk`` at which ``idxN_valid`` and
+``idxN_ready`` are both high. ``idxN_transpose`` and ``idxN_row`` are sampled
+with it. ``idxN_ready`` comes from a flop ANDed with the LOADER's enable, so it
+never depends on ``idxN_valid`` in the same cycle, and a vector offered while
+``idxN_ready`` is low is not taken. ``idxN_ready`` is low while LOADER N is
+disabled, while the core reset is active, and after a core reset until the CTRL
+copy has landed. When enabled, it is high when the rule in the plan's section on
+accepting the next vector allows.
+
+Each index names a row of shared memory (bank ``index[3:0]``, SRAM address
+``index[11:4]``). A row is 128 bits and holds 8 BF16 or 16 FP8 elements. The GLU
+does not interpret the elements except when it transposes.
+
+Tile ports
+==========
+
+Each accepted vector produces exactly one tile on the same port. Tiles of one
+LOADER leave in acceptance order, and the four ports are independent of one
+another. A tile is four beats in four consecutive cycles with ``tileN_beat``
+counting 0 to 3, and ``tileN_valid`` is low between tiles. The beat formats are
+given in the plan (row-major, or transposed by 8x8 BF16 blocks).
+
+Without bank conflicts or fills, beat 0 leaves 29 cycles after the handshake at
+``LANES = 4`` (21 at ``LANES = 8`` for a vector into an idle LOADER), and the
+latency limit is 30 cycles. At ``LANES = 4`` this holds for every vector, into
+an idle LOADER, in a burst from idle and back to back at peak.
+
+Beat credits
+------------
+
+A LOADER holds 8 beat credits after a core reset. A tile starts only when the
+LOADER holds at least 4, and each beat uses one. Each cycle in which
+``tileN_credit`` is high returns one credit, also in a cycle in which a beat
+leaves. The LOADER counts credits in a 4-bit count without saturation, so the
+tensor core must never let it hold more than 15. While credits are withheld,
+complete tiles wait in their buffers and the LOADER stops accepting vectors
+once both buffers are taken.
+
+Return one credit for each beat received since the core reset. A pulse in
+cycle 1 after the release of ``rst_n`` is ignored. Every pulse from cycle 2 on
+is counted while the LOADER's clock runs, which is always the case while beats
+are owed. A surplus pulse (for a beat received before the reset) in cycle 2
+gives the LOADER nine credits, so the tensor core then receives a ninth beat and
+must have room for it. A surplus pulse after cycle 2 is counted when the LOADER
+is enabled or busy, and lost when its clock is stopped.
+
+L1 fill port
+============
+
+Every cycle in which ``l1_valid`` is high writes the four rows of group
+``k = l1_addr``, rows ``4k`` to ``4k+3``, which lie in banks ``4(k mod 4)`` to
+``4(k mod 4)+3`` at SRAM address ``k/4``. The port has no ready, and a fill is
+never refused outside the reset windows. A write replaces the whole row. FILLS
+counts the accepted fill cycles.
+
+Texture pass-through
+====================
+
+``tex_out`` in cycle ``c`` equals ``tex_in`` in cycle ``c - 2``. The two
+stations have no reset and no enable, so the bus also passes during and across
+either reset.
+
+AHB-Lite slave and registers
+============================
+
+The slave follows the AMBA 3 AHB-Lite Protocol Specification (chapter Transfers)
+with zero wait states. A transfer starts in an address phase with ``ahb_sel``,
+``ahb_trans[1]`` and ``ahb_ready`` high at an ``hclk`` edge. Every HSIZE is
+treated as a full 32-bit access at the word address given, so use word-aligned
+addresses. A write updates its register at the end of its data phase (the next
+``hclk`` edge), and a read in the cycle right after a write to the same register
+returns the new value. Reads of unmapped addresses return 0, and writes to
+read-only or unmapped addresses are ignored. ``ahb_readyout`` is always 1 and
+``ahb_resp`` is always OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 9 9 62
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [3:0] enable of LOADER N in bit N. Other bits read 0.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - [3:0] LOADER N busy in bit N. [4] SMEM busy. [8] SYNCED, set when the
+       last completed handshake carried the current CTRL value, so the core
+       copy equals CTRL. SYNCED is 0 until the first handshake after a fabric
+       reset completes.
+   * - 0x008
+     - TILES
+     - RO
+     - 0
+     - tiles sent by all LOADERs since the last core reset, wraps at 32 bits
+   * - 0x00C
+     - FILLS
+     - RO
+     - 0
+     - fill cycles accepted since the last core reset, wraps at 32 bits
+   * - 0x010
+     - ID
+     - RO
+     - 0x474C0000 + ``LANES``
+     - 0x474C0004 at ``LANES = 4``, 0x474C0008 at ``LANES = 8``
+
+CTRL reaches the core, and STATUS, TILES and FILLS reach the fabric, through
+handshakes between the clock domains. A CTRL write takes effect in the LOADERs
+when its copy lands in the core, at most 300 ns after the write, and SYNCED
+reads 1 from then on until CTRL changes. SYNCED tells only that the last
+completed handshake carried the current CTRL value. After a core reset alone
+the core copy is 0 until the next round lands, and SYNCED can still read 1
+during that round. STATUS, TILES and FILLS show core values that are at most
+300 ns old. After a fabric reset they read 0 until the first status handshake
+completes, and then show the core's counts, which a fabric reset does not
+change.
+
+Partition pins
+==============
+
+The LOADER and SMEM talk through one register station per direction in the
+channel of ``glu`` (request station, credit station and return station for each
+LOADER). ``PICKS = LANES/4``.
+
+LOADER (``glu_loader``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 13 57
+
+   * - Pin
+     - Dir
+     - Width
+     - Notes
+   * - ``clk``
+     - in
+     - 1
+     - core clock from the LOADER's root clock gate
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset (``part_rst_n``)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - ``scan_out`` tied to 0 until the chains are stitched
+   * - ``cfg_enable``
+     - in
+     - 1
+     - enable from ``glu`` (``ctrl_landed`` AND ``ctrl_copy[N]``, registered)
+   * - ``busy``
+     - out
+     - 1
+     - OR of state flops, no register
+   * - ``stat_tile``
+     - out
+     - 1
+     - registered one-cycle pulse, high with beat 3 of each tile
+   * - ``idx_valid``, ``idx_transpose``
+     - in
+     - 1 each
+     - from ``idxN_*``
+   * - ``idx_row``
+     - in
+     - 192
+     -
+   * - ``idx_ready``
+     - out
+     - 1
+     - ready flop AND ``cfg_enable``
+   * - ``tile_valid``, ``tile_beat``, ``tile_data``
+     - out
+     - 1, 2, 512
+     - tile output register, west edge
+   * - ``tile_credit``
+     - in
+     - 1
+     -
+   * - ``req_valid``
+     - out
+     - 8
+     - row slot valid, packed from slot 0, oldest first
+   * - ``req_index``
+     - out
+     - 96
+     - slot ``s`` at ``[12s+11:12s]``
+   * - ``req_mask``
+     - out
+     - 128
+     - slot ``s`` at ``[16s+15:16s]``, bit ``k`` set when tile slot ``k``
+       takes this row. Bits below ``s`` of slot ``s`` are always 0.
+   * - ``req_buf``
+     - out
+     - 1
+     - tile buffer of every row in the transfer
+   * - ``crd``
+     - in
+     - ``PICKS``
+     - one request credit for each bit set
+   * - ``rsp_valid``
+     - in
+     - ``PICKS``
+     - return lane ``l`` valid
+   * - ``rsp_data``
+     - in
+     - 128 x ``PICKS``
+     - row data of lane ``l`` at ``[128l+127:128l]``
+   * - ``rsp_mask``
+     - in
+     - 16 x ``PICKS``
+     - slot mask of lane ``l``
+   * - ``rsp_buf``
+     - in
+     - ``PICKS``
+     - tile buffer of lane ``l``
+
+SMEM (``glu_smem``)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 48
+
+   * - Pin
+     - Dir
+     - Width
+     - Notes
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - ``clk`` from the SMEM root clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - ``scan_out`` tied to 0 until the chains are stitched
+   * - ``reqN_valid``
+     - in
+     - 8
+     - from request station N
+   * - ``reqN_index``
+     - in
+     - 96
+     -
+   * - ``reqN_mask``
+     - in
+     - 128
+     -
+   * - ``reqN_buf``
+     - in
+     - 1
+     -
+   * - ``crdN``
+     - out
+     - ``PICKS``
+     - credit register, a grant of cycle t is high in t + 1
+   * - ``rspN_valid``
+     - out
+     - ``PICKS``
+     - lane register
+   * - ``rspN_data``
+     - out
+     - 128 x ``PICKS``
+     -
+   * - ``rspN_mask``
+     - out
+     - 16 x ``PICKS``
+     -
+   * - ``rspN_buf``
+     - out
+     - ``PICKS``
+     -
+   * - ``fill_valid``
+     - in
+     - 1
+     - from the fill register
+   * - ``fill_addr``
+     - in
+     - 10
+     -
+   * - ``fill_data``
+     - in
+     - 512
+     -
+   * - ``busy``
+     - out
+     - 1
+     - OR of state flops, no register
+
+A request transfer holds up to eight rows of one batch of one vector, so all its
+rows share ``req_buf``. SMEM takes every transfer that arrives, because the
+LOADER never sends more rows than its credits allow. Every grant returns one
+credit in the next cycle on ``crdN``. Each lane carries one granted row back
+with its slot mask and buffer bit, and a LOADER receives at most ``PICKS`` rows
+a cycle.
+
+Where requests meet
+===================
+
+Fill and read of one row
+   A fill driven in cycle ``c`` is written at the end of cycle ``c + 3``. A
+   vector accepted in cycle ``c - 4`` or later returns the new row. For a
+   vector accepted in cycle ``c - 5`` or earlier the order is free, and the
+   tile carries either the old or the new row. Without conflicts, the row in
+   slot 0 of a vector accepted in cycle ``c - 5`` is granted in cycle
+   ``c + 1`` and returns the old data.
+
+Two fills of one row
+   Fills are written in the order in which they were driven, and a later fill
+   replaces the whole row. A read sees the last fill that the window above
+   places before it.
+
+Fills and reads of one bank
+   A fill takes its four banks in SMEM's fill input register cycle and always
+   wins them. A read of a taken bank waits while the LOADER picks its next
+   oldest row in another bank. A read waits as long as fills keep taking its
+   bank, so the L1 must leave gaps in its fill stream. Every cycle in which no
+   fill takes a bank lets one waiting read of that bank through. A stream of
+   consecutive groups takes each bank one cycle in four. The latency limit and
+   the throughput figures hold only for cycles without fills.
+
+Several LOADERs on one bank
+   Each bank grants one of the LOADERs that picked it, round robin, with its
+   pointer moving past the winner. Without fills a LOADER waits for at most
+   three grants to other LOADERs. Two LOADERs that read the same row each get
+   their own read.
+
+Duplicate indices in a vector
+   A row named by several slots is read once and written into every slot that
+   names it. All-equal indices and vectors in one bank complete like any other
+   vector.
+
+CSR write during traffic
+   A CTRL write takes effect when the copy lands in the core. When a LOADER's
+   enable is cleared, ``idxN_ready`` falls in the cycle in which the enable
+   drops, and the LOADER finishes every vector it has accepted and sends its
+   tiles as credits allow. Its clock gate closes only when it is idle with all
+   beat credits back. When the enable is set, ``idxN_ready`` can rise from the
+   cycle after the enable rises.
+
+Beat credits
+   See the beat credit rules above. A credit pulse and a beat in one cycle both
+   count, and a surplus credit lets one more beat out.
+
+Requests at reset edges
+   The windows are in the table below.
+
+Reset edges at the ports
+========================
+
+Edges and cycles are counted as in the plan's section on resets. ``E0`` is the
+first rising edge of ``clk`` at which ``rst_n`` is sampled high, cycle ``k``
+lies between ``Ek`` and ``Ek+1``, and an assertion of ``rst_n`` falls in cycle
+``d`` at least 100 ps before ``Ed+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Port
+     - Release of ``rst_n``
+     - Assertion of ``rst_n`` in cycle ``d``
+   * - ``l1_*``
+     - cycle 0 ignored, cycle 1 and later taken
+     - cycle ``d - 2`` and earlier written, ``d - 1`` and ``d`` lost
+   * - ``tileN_credit``
+     - cycle 1 and earlier ignored, cycle 2 and later taken
+     - every credit forgotten, 8 held again after release
+   * - ``idxN_ready``
+     - low until the CTRL copy has landed
+     - low from cycle ``d + 1``, vectors accepted before are dropped
+   * - ``tileN_valid``
+     - low until the first tile
+     - may be high up to cycle ``d + 1``, low from cycle ``d + 2``
+   * - ``tex_out``
+     - passes
+     - passes
+   * - SRAM rows
+     - kept
+     - kept
+
+A fabric reset is sampled at ``hclk`` edges. An AHB-Lite transfer whose address
+phase falls in a cycle in which ``ahb_reset_n`` is low is ignored, and one in
+the first cycle in which ``ahb_reset_n`` is high is accepted. A core reset does
+not disturb the AHB-Lite slave, and a fabric reset does not disturb the core
+ports. After a fabric reset alone the LOADERs accept vectors until CTRL = 0
+reaches the core, and complete every vector they have accepted.

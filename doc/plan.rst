@@ -1,0 +1,1061 @@
+========================================
+Gather-load unit: plan and specification
+========================================
+
+The gather-load unit (GLU) serves one shader core. It takes vectors of 16 row
+indices from the operand collector, reads each distinct row once from a 64 KB
+banked shared memory, and sends the requesting tensor core a tile of 16 rows as
+four 512-bit beats, row-major or transposed by 8x8 BF16 blocks. It is built in
+ASAP7 for a core clock of 937.5 MHz as one top level, ``glu``, with two hardened
+partitions: ``glu_loader`` (four instances) and ``glu_smem`` (one instance).
+
+This plan is the GLU's specification. The behaviour at the ports and registers
+is given in :doc:`interface`, and the chip-level view in :doc:`integration`.
+
+Levels and sizes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 15 10 10 10 32
+
+   * - Level
+     - RTL top
+     - Instances
+     - Planned cells
+     - Synthesized cells
+     - Placed cells
+     - Contents
+   * - top
+     - ``glu``
+     - 1
+     - 8,000
+     - 9,337
+     - 20,078
+     - port buffers, request, credit and return stations, pass-through
+       stations, fill register, AHB-Lite registers, crossings, reset
+       synchronizer, root clock gates
+   * - LOADER
+     - ``glu_loader``
+     - ``u_loader0`` to ``u_loader3``
+     - 21,000 each
+     - 15,206 each
+     - 17,574 each
+     - input register, duplicate finder, request register, credit counters,
+       two 2,048-bit flop tile buffers, tile output
+   * - SMEM
+     - ``glu_smem``
+     - ``u_smem``
+     - 20,000
+     - 34,087
+     - 42,169
+     - staging registers, four 8-entry pending sets, 16 bank arbiters, 16
+       banks of ``fakeram_256x128``, return crossbar, fill path
+   * - total
+     -
+     -
+     - 112,000
+     - 104,248
+     - 132,543
+     -
+
+Cell counts exclude the 16 SRAM macros. The synthesized counts are those of the
+first synthesis at ``LANES = 4``, before scan insertion. The placed counts
+include the taps and the buffers of placement repair, and the top's own count
+includes about 4,555 port buffers. The placed total lies above the planned
+112,000, mostly in SMEM and in the top's port buffers.
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``glu_sram_256x128``, ``glu_clock_gate``, ``glu_sync`` and
+``glu_reset_sync``). The kit's simulation model of ``fakeram_256x128`` ORs new
+data into the old word, so the project uses its own model of the macro at every
+level. In that model a write replaces the word, read data is valid in the cycle
+after an access, is unknown after a cycle without ``ce_in``, and an access that
+writes and reads returns the old word.
+
+Return lanes
+------------
+
+The parameter ``LANES`` sets the number of return lanes. It is 4 or 8. Every
+LOADER gets ``PICKS = LANES/4`` lanes and picks that many pending rows a cycle,
+so only 4 and 8 keep the four LOADER instances identical. The RTL asserts this
+at elaboration. At ``LANES = 8`` a LOADER's two picks in one cycle are in
+different banks.
+
+``LANES`` is 4. It was fixed at the first synthesis, where the total at
+``LANES = 4`` came nearer the planned 112,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Synthesized cells
+     - ``LANES = 4``
+     - ``LANES = 8``
+   * - LOADER, each
+     - 15,206
+     - 19,825
+   * - SMEM
+     - 34,087
+     - 44,437
+   * - ``glu`` own
+     - 9,337
+     - about 11,116
+   * - total
+     - 104,248
+     - about 134,853
+
+``LANES = 8`` has a limit of its own. A tile buffer is free only once its tile
+starts to leave, so with two buffers a LOADER accepts vector ``n + 2`` one cycle
+after tile ``n`` starts. At a latency of 21 cycles this caps a LOADER at about
+10.5 cycles a tile instead of the 8 cycles that two picks a cycle would allow.
+Every figure below is for ``LANES = 4`` unless ``LANES = 8`` is named.
+
+Data flow
+=========
+
+A LOADER accepts a vector when ``idxN_valid`` and ``idxN_ready`` are both high.
+The duplicate finder compares all 120 pairs of the 16 12-bit indices. Slot ``i``
+is a first occurrence when no lower slot holds the same index, and the slot mask
+of a first occurrence has bit ``k`` set for every slot ``k`` that holds that
+index. The distinct rows, in slot order, form batch 0 (the first eight) and
+batch 1 (the rest).
+
+Rows leave the request register in transfers of up to eight rows of one batch,
+oldest first, and never more rows than the LOADER holds request credits. Each
+row carries its index (bank ``index[3:0]``, SRAM address ``index[11:4]``), its
+slot mask and the number of its tile buffer. SMEM keeps, for each LOADER, a
+staging register of eight row slots in front of an 8-entry pending set ordered
+by age. Staged rows move into free entries in arrival order at the end of the
+cycle and can be picked in the next one.
+
+Every cycle each LOADER's pick logic chooses its oldest pending row whose bank
+is not taken by the fill in SMEM's fill input register (at ``LANES = 8`` also
+the oldest remaining row in another bank that the fill does not take). Each bank
+grants at most one of the LOADERs that picked it, round robin, with its pointer
+moving past the winner. Granted rows leave the pending set in the same cycle,
+and each grant returns one request credit in the next. This pick, grant and
+update closes in one cycle, because a LOADER's next pick depends on this cycle's
+grants.
+
+The granted bank reads its SRAM, the read data is registered beside the bank,
+and the return crossbar (one AND-OR per lane) sends it on the lane of the LOADER
+that owns it, with its slot mask and buffer bit. The LOADER writes the row into
+every slot of the mask. When all 16 slots of the oldest tile are filled and the
+LOADER holds at least four beat credits, the tile leaves as four beats in four
+consecutive cycles.
+
+Beside this path the L1 writes four rows a cycle into the banks through the fill
+port, the AHB-Lite slave on ``hclk`` holds the configuration and status
+registers, and the texture unit's 544-bit return bus passes from the north edge
+to the south edge through two stations, in exactly two core cycles.
+
+Pipeline and latency
+====================
+
+The table gives the cycle in which each register holds a row, counted from the
+index handshake in cycle 0, for an idle LOADER and a vector of 16 distinct rows
+without bank conflicts. The first pick is in cycle 6 at both values of
+``LANES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Register
+     - Level
+     - ``LANES = 4``
+     - ``LANES = 8``
+   * - input register
+     - LOADER
+     - 1
+     - 1
+   * - duplicate register
+     - LOADER
+     - 2
+     - 2
+   * - request register (east edge)
+     - LOADER
+     - 3
+     - 3
+   * - request station
+     - ``glu``
+     - 4
+     - 4
+   * - staging register (west edge)
+     - SMEM
+     - 5
+     - 5
+   * - pending entry, pick
+     - SMEM
+     - 6 to 21
+     - 6 to 13
+   * - bank command register (SRAM samples at its end)
+     - SMEM
+     - 7 to 22
+     - 7 to 14
+   * - SRAM output
+     - SMEM
+     - 8 to 23
+     - 8 to 15
+   * - bank read register
+     - SMEM
+     - 9 to 24
+     - 9 to 16
+   * - lane register (west edge)
+     - SMEM
+     - 10 to 25
+     - 10 to 17
+   * - return station
+     - ``glu``
+     - 11 to 26
+     - 11 to 18
+   * - return input register (east edge)
+     - LOADER
+     - 12 to 27
+     - 12 to 19
+   * - tile buffer slot
+     - LOADER
+     - 13 to 28
+     - 13 to 20
+   * - tile output register, beats 0 to 3 (west edge)
+     - LOADER
+     - 29 to 32
+     - 21 to 24
+
+The latency from an accepted vector to its beat 0 is 29 cycles at ``LANES = 4``
+and 21 cycles at ``LANES = 8``, against a limit of 30 cycles without bank
+conflicts. At ``LANES = 4`` the accept rule below keeps it at 29 for every
+vector, whether the LOADER is idle, receives a burst from idle, or runs back to
+back at peak. No register may be added to the round trip from the LOADER to SMEM
+and back. If you need margin, let a row move from the request station straight
+into a free pending entry, which saves one cycle.
+
+Request credits and staging
+===========================
+
+A LOADER holds 16 request credits after reset, one for each row that SMEM can
+hold for it (eight staging slots and eight pending entries). Each row sent costs
+one credit and each grant returns one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step of the credit loop
+     - Cycle
+   * - grant in SMEM
+     - t
+   * - credit register (SMEM, ``crdN``)
+     - t + 1
+   * - credit station (``glu``)
+     - t + 2
+   * - LOADER credit counter updated at the end of the cycle
+     - t + 2
+   * - credit usable by the request register
+     - t + 3
+   * - new row in the request register
+     - t + 4
+   * - request station
+     - t + 5
+   * - staging register
+     - t + 6
+   * - new row pickable
+     - t + 7
+
+The loop is seven cycles, so 16 credits carry up to 16/7 rows a cycle. The
+pending set never runs dry at one pick a cycle (``LANES = 4``) or two
+(``LANES = 8``), with no bubble between batches or between vectors.
+
+Accepting the next vector
+=========================
+
+A vector accepted too early waits behind the rows of the one before it (33
+cycles back to back at peak), while one accepted too late leaves the pending
+set empty for a cycle. A LOADER therefore keeps its own count ``O`` of rows of
+accepted vectors that have not been credited back. A vector counts 16 rows from
+its handshake until its first request credit has come back, and from then on
+its distinct rows less the credits returned for them. ``idxN_ready`` is high
+when all of the following hold:
+
+* ``O`` is at most ``ACCEPT_LIMIT = 8 x PICKS``,
+* a tile buffer is free for the vector,
+* the input register is free,
+* the LOADER is enabled (``cfg_enable``).
+
+Credits carry no tag, because a grant can pass older rows (a pick skips the
+banks that a fill takes, and each bank grants round robin). The LOADER counts
+them instead. When a vector's first row is sent, the LOADER notes the number of
+rows ahead of it that are not yet credited, plus one. The vector's surplus of
+16 less its distinct rows leaves ``O`` in the cycle in which that many credits
+have come back.
+
+The ready flop is loaded at the end of cycle ``h - 1`` with the comparison of
+``O`` as it stands in cycle ``h``, so the limit applies to the count in the
+handshake cycle itself. The enable is ANDed after the flop, so ``idxN_ready``
+falls in the cycle in which the enable drops. A vector accepted in cycle
+``h - 1`` holds the input register, so ``idxN_ready`` is low in cycle ``h`` and
+a LOADER accepts at most one vector every two cycles.
+
+Derivation at ``LANES = 4``. A grant reaches the count three cycles after it,
+so in cycle ``h`` the count still holds the rows granted in cycles ``h - 2`` and
+``h - 1``. For the new vector's first pick in cycle ``h + 6`` to follow the
+previous vector's last pick directly, that last pick must fall in cycle
+``h + 5``. Six rows must therefore still be ungranted in cycle ``h`` (picks
+``h`` to ``h + 5``), and the count then reads 6 + 2 = 8. ``ACCEPT_LIMIT`` is 8.
+
+One fewer (7) moves every handshake one cycle later and leaves one cycle without
+a pick per vector at peak, so a LOADER takes 17 cycles a tile and the aggregate
+rate falls to 4.25 cycles a tile against the limit of 4. One more (9) accepts
+each vector one cycle earlier, and it then waits one cycle behind the previous
+vector's last pick, so the latency at peak becomes 30 cycles with no margin
+left.
+
+At ``LANES = 4`` a vector counts more than the limit until its first credit is
+back, so a count of 8 or less holds only rows that are picked back to back from
+then on. Counting a vector's distinct rows as soon as they are known in the
+duplicate register is not enough. A vector of eight distinct rows would then
+let the next one in two cycles after its own handshake, long before its first
+pick, and the next vector would wait behind it with a latency of 35 cycles.
+
+The first credit of a vector accepted by an idle LOADER is counted at the end of
+cycle ``h + 8``, so the next handshake comes in cycle ``h + 9`` at the
+earliest. A stream of vectors with nine or fewer distinct rows therefore runs
+at one vector every 9 cycles a LOADER, with a latency of 29 cycles for every
+vector.
+
+Derivation at ``LANES = 8``. Two rows are picked and credited a cycle, so the
+count holds four granted rows, and the six cycles ``h`` to ``h + 5`` hold 12
+picks. ``ACCEPT_LIMIT`` is 12 + 4 = 16. A vector that still counts 16 does not
+exceed this limit, so from idle a second vector can be accepted two cycles
+after the first. It waits behind the first vector's eight pick cycles, and its
+beat 0 leaves 27 cycles after its handshake, within the limit. This figure is
+derived and has not been measured on the whole GLU at ``LANES = 8``.
+
+Tile buffers and tile order
+===========================
+
+Each LOADER has two tile buffers of 16 slots of 128 bits, built from flops
+because the transposed output reads every row at once. Vectors use the buffers
+alternately in acceptance order (vector ``n`` uses buffer ``n mod 2``). Every
+slot has its own clock gate, and each buffer has a 16-bit mask of filled slots,
+which is cleared when a vector takes the buffer. A tile is complete when all 16
+slots are filled.
+
+Tiles leave in acceptance order. The oldest tile starts when it is complete and
+the LOADER holds at least four beat credits, and its beats 0 to 3 then leave in
+four consecutive cycles. A younger tile that completes first waits, because a
+fill can delay the last row of an older vector.
+
+A buffer is free for a new vector when it holds no tile, or when its tile is the
+oldest, is complete and has started to leave. This is safe because no return
+reaches a buffer sooner than 7 cycles after the new vector's first pick, while
+the last beat of the old tile leaves within 4 cycles of its start.
+
+Beat credits and formats
+------------------------
+
+A LOADER holds its beat credits in a 4-bit count, 8 after a core reset. Each
+beat takes one, and each cycle in which ``tileN_credit`` is high adds one, also
+in a cycle in which a beat leaves. The count does not saturate, so the tensor
+core must never let a LOADER hold more than 15 credits. A pulse in cycle 1
+after the release of ``rst_n`` is ignored, and from cycle 2 on every pulse is
+counted while the LOADER's clock runs (see Root clock gates). A tensor core that
+returns a credit for a beat it received before the reset gives the LOADER nine
+credits and then receives a ninth beat, so it must have room for that beat.
+
+The format is chosen per vector by ``idxN_transpose``.
+
+* Row-major beat ``k`` carries rows ``4k`` to ``4k+3``.
+* Transposed beat ``k`` carries rows ``4(k mod 2)`` to ``4(k mod 2)+3`` of the
+  transpose ``T`` of block ``b = k/2``. Block ``b`` is rows ``8b`` to ``8b+7``,
+  a row holds eight BF16 elements and element ``e`` sits at bits
+  ``[16e+15:16e]``. Element ``e`` of row ``r`` of ``T`` is element ``r`` of row
+  ``8b+e``.
+
+Fill path
+=========
+
+The L1 fill/store port writes four rows every cycle in which ``l1_valid`` is
+high. ``l1_addr`` value ``k`` selects rows ``4k`` to ``4k+3``, which lie in
+banks ``4(k mod 4)`` to ``4(k mod 4)+3`` at SRAM address ``k/4``. The port has
+no ready, and a fill always wins its four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Register
+     - Cycle (fill driven in cycle c)
+   * - fill register (``glu``, north strip)
+     - c + 1
+   * - SMEM fill input register
+     - f = c + 2
+   * - bank command registers of the four banks
+     - c + 3
+   * - SRAM write (end of the bank command cycle)
+     - c + 3
+
+A read granted in cycle ``g`` of the same bank reads the old word when
+``g < f`` and the new word when ``g > f``. ``g = f`` cannot occur, because the
+pick logic skips the banks that the fill takes in cycle ``f``.
+
+Seen from the ports, a vector accepted in cycle ``a >= c - 4`` returns the new
+data of a fill driven in cycle ``c``. Its rows are granted in cycle ``a + 6``
+or later, which is ``f`` or later, and never in ``f`` itself. For
+``a <= c - 5`` the order is free, since it depends on how long the rows waited
+in the pending set. Without conflicts, the first row of a vector accepted in
+cycle ``c - 5`` is granted in cycle ``c + 1`` and reads the old word.
+
+Throughput
+==========
+
+At peak every LOADER receives one row every cycle with no bubble between
+batches or tiles, which gives one tile every 16 cycles per LOADER and one every
+4 cycles in aggregate. That is exactly the peak target, so any bubble misses it.
+The sustained workload (uniform random rows, 12 distinct of 16) loses about one
+pick in ten to bank conflicts between LOADERs, which gives about 3.3 cycles a
+tile in aggregate. The testbench measures on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run
+     - Measured
+     - Limit
+   * - cycles per 100 tiles, sustained workload
+     - ``+test=workload``
+     - 334.6
+     - 500
+   * - cycles per 100 tiles, peak
+     - ``+test=peak``
+     - 400.0
+     - 400
+   * - latency to beat 0, worst vector
+     - ``+test=latency``
+     - 29
+     - 30
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 20 22 30
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty setup / hold
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - 1066.7 ps (937.5 MHz)
+     - 28 / 8 ps
+     - everything except the AHB-Lite slave
+   * - ``fab_clk``
+     - ``hclk``
+     - 2500 ps (400 MHz)
+     - 28 / 8 ps
+     - AHB-Lite slave and registers, asynchronous to ``core_clk``
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation. Crossings and asynchronous inputs are bounded by a maximum delay of
+1 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - as above
+   * - scan shift
+     - 1
+     - 1
+     - ``core_clk`` and ``fab_clk`` both at 10 ns (100 MHz)
+
+Resets
+======
+
+``rst_n`` resets the core domain. It is asserted asynchronously, must stay low
+for at least 8 core cycles, and is synchronized in ``glu`` by
+``glu_reset_sync`` (two flops with asynchronous clear, bypassed when
+``test_mode`` is high). These two flops are the only ones with an asynchronous
+reset. Every other control flop has a synchronous reset, because ASAP7 has no
+scan flop with an asynchronous reset, and data flops (tile buffers, SRAM read
+registers, station data) have none. ``glu`` registers one partition reset
+``part_rst_n`` for each partition instance on the ungated clock.
+
+``ahb_reset_n`` resets the fabric domain. It is asserted and released
+synchronously to ``hclk``, so it is timed as an AHB input and needs no
+synchronizer.
+
+Release of the core reset
+-------------------------
+
+Edge ``E0`` is the first rising edge of ``clk`` at which the synchronizer
+samples ``rst_n`` high, and cycle ``k`` lies between edges ``Ek`` and
+``Ek+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Edge or cycle
+   * - first synchronizer stage high
+     - after ``E0``
+   * - ``core_rst_n`` high
+     - after ``E1``
+   * - ``glu`` flops reset
+     - at ``E1``, first normal capture at ``E2``
+   * - partition flops reset (``part_rst_n`` low)
+     - at ``E2``, first normal capture at ``E3``
+   * - root clock gates forced open
+     - up to and including ``E3``
+   * - fill on ``l1_*``
+     - cycle 0 ignored, cycle 1 taken
+   * - pulse on ``tileN_credit``
+     - cycle 1 ignored, cycle 2 taken
+
+``idxN_ready`` stays low until the CTRL copy has landed in the core (see
+Crossings) and the LOADER is enabled.
+
+Assertion of the core reset
+---------------------------
+
+When ``rst_n`` falls in cycle ``d``, at least 100 ps before edge ``Ed+1``, the
+``glu`` flops are reset from ``Ed+1`` and the partitions from ``Ed+2``. A fill
+driven in cycle ``c`` passes the fill register at ``Ec+1``, the SMEM fill input
+register at ``Ec+2``, the bank command register at ``Ec+3``, and is written to
+the SRAM at ``Ec+4``. A fill driven in cycle ``d - 2`` or earlier is therefore
+written, and fills driven in cycles ``d - 1`` and ``d`` are lost. A reset never
+changes the rows stored in the SRAMs.
+
+Core reset alone
+----------------
+
+Every pending entry, staging register, tile buffer state, station valid bit and
+credit counter returns to its reset value. LOADERs hold 16 request credits and 8
+beat credits again. The core copy of CTRL is 0 and ``ctrl_landed`` is clear
+until the next handshake, so no LOADER accepts a vector before that. TILES and
+FILLS restart from 0. The SRAM contents are kept and the pass-through bus keeps
+passing. The tensor cores and the L1 are reset with the GLU.
+
+Fabric reset alone
+------------------
+
+CTRL, the fabric copy of the status and the AHB-Lite slave return to their
+defaults. The core side keeps working, then receives CTRL = 0 through the
+handshake, and every LOADER becomes disabled after the vectors it has accepted.
+An AHB-Lite transfer in the first ``hclk`` cycle in which ``ahb_reset_n`` is
+high is accepted.
+
+Root clock gates
+================
+
+``glu`` has one ``glu_clock_gate`` at each partition tap. Its enable is computed
+on the ungated clock and is the OR of the terms below. The gate's test enable
+takes ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Enable terms
+   * - LOADER N
+     - core reset active, ``cfg_enable`` of LOADER N, ``busy`` of LOADER N,
+       request, credit or return station N holding a valid
+   * - SMEM
+     - core reset active, any ``cfg_enable``, any LOADER ``busy``, fill
+       register valid, SMEM ``busy``, any station holding a valid
+
+The core reset counts as active from the assertion of ``rst_n`` up to and
+including edge ``E3``, one cycle past the partitions' reset (``core_rst_n`` or
+any ``part_rst_n`` low, or a flop that follows ``part_rst_n`` by one cycle).
+Every partition flop therefore sees reset edges, also from an unknown state at
+power-up, and a LOADER sees a beat credit of cycle 2 even while it is idle and
+not yet enabled.
+
+``busy`` of a LOADER is the OR of its state flops, with no register in between.
+It is high while a vector sits in the input or duplicate register, fewer than
+16 request credits or fewer than 8 beat credits are held, or a tile buffer holds
+a tile that is incomplete or not yet sent. A LOADER's gate therefore closes only
+when it is idle with all its beat credits back. A surplus credit pulse (beyond
+the beats sent since the core reset) that arrives after ``E3`` while the LOADER
+is disabled and idle finds its clock stopped and is lost, and one that arrives
+while the clock runs is counted.
+
+``busy`` of SMEM covers every staging and pending entry, every bank command,
+SRAM read and lane register, the fill input register, a fill in a bank command
+register and a non-zero credit register, so the SMEM gate stays open until an
+accepted fill is written.
+
+Crossings
+=========
+
+Both crossings are in the south strip of ``glu`` and use a four-phase request
+and acknowledge handshake that runs continuously. Each side sends from a holding
+register that has no reset, so the sending side's own reset does not change it,
+and that is loaded only when the handshake is idle (request low and synchronized
+acknowledge low). The receiving side captures the holding register while its
+synchronized request enables it (crossing scheme ``qualified``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - CTRL to core
+     - Status to fabric
+   * - holding register
+     - ``ctrl_hold`` (fabric, no reset)
+     - ``status_hold`` (core, no reset), tiles[31:0], fills[31:0], busy[4:0]
+   * - request
+     - ``ctrl_req``, reset by ``ahb_reset_n``
+     - ``status_req``, reset by the core reset
+   * - capture register
+     - ``ctrl_copy``, reset to 0 by the core reset
+     - ``status_copy``, reset by ``ahb_reset_n``
+   * - acknowledge
+     - ``ctrl_ack``, reset by the core reset
+     - ``status_ack``, reset by ``ahb_reset_n``
+   * - settle wait after a reset of the sending side
+     - 6 ``hclk`` cycles
+     - 8 core cycles
+
+After each completed round the sending side reloads its holding register and
+starts the next, so after a reset of either side alone the copy converges to the
+source. ``ctrl_landed`` (core, reset 0) is set when the first capture after a
+core reset completes. ``cfg_enable`` of LOADER N is a register on the ungated
+clock holding ``ctrl_landed`` AND ``ctrl_copy[N]``.
+
+A reset of the sending side drops its request at once, while the receiving side
+may still be capturing the holding register. The sending side therefore waits a
+fixed settle time after its reset before it reloads the holding register. The
+receiving side sees the request low after its two synchronizer stages and
+stops capturing one cycle later, which takes at most about four of its own
+cycles.
+
+* CTRL side: the receiving core needs about 4 x 1.07 = 4.3 ns. The fabric reset
+  lasts at least one ``hclk`` cycle and the wait adds 6, so the holding register
+  stays unchanged for at least 7 x 2.5 = 17.5 ns.
+* Status side: the receiving fabric side needs about 4 x 2.5 = 10 ns. The core
+  reset lasts at least 8 cycles at the pin plus 2 in the synchronizer, and the
+  wait adds 8, so the holding register stays unchanged for at least
+  18 x 1.07 = 19.2 ns.
+
+RTL simulation cannot show metastability, so this margin is the argument that no
+capture ever samples a holding register while it changes. The testbench checks
+only the values that the copies converge to after each reset.
+
+Floorplan
+=========
+
+The SRAM sets the floorplan. ``fakeram_256x128`` is 16.72 by 84 um and has all
+its signal pins on its west edge (M4, 0.288 um pitch). SMEM holds the 16 banks
+as four rows of four, banks ``4r`` to ``4r+3`` (the four banks of one fill) in
+row ``r`` from the north. The rows form two column pairs. In each pair the west
+macro is flipped (MY) and the east one is not (R0), so both face a 20 um bank
+channel between them, which holds the command and read registers of its eight
+banks and the hold buffers that the macro's 50 ps input hold needs. A logic
+column along SMEM's west edge holds the staging registers, pending sets and
+arbiters at mid-height, the fill input register near the top, and each return
+lane with its register at its LOADER's band.
+
+Deriving the outline
+--------------------
+
+The outline is derived from the synthesized areas by ``flow/outline.tcl``,
+which the flow runs after the synthesis of LOADER and SMEM. The architecture's
+first estimate was a die of 246 by 344 um. The script counts every flop at the
+area of its scan flop, so that the utilization still holds after scan
+insertion, and adds the area of taps and end caps. Each partition has a 0.54 um
+margin around its core.
+
+* LOADER: 3,133 um2 of cells with scan flops, plus taps, at 58% gives a core of
+  80.19 by 68.04 um at the plan's aspect of 72/85 = 0.847. The outline is 81.27
+  by 69.12 um.
+* SMEM: 5,245 um2 of cells with scan flops, 22,472 um2 of SRAM (16 x 1,404.5)
+  and taps at 52%. SMEM spans the die's height, so its width is solved for a die
+  ratio of 1.40. The core is 152.77 by 350.46 um, above the 4 x 84 + 3 x 1 =
+  339 um that the SRAM rows need. The outline is 153.85 by 351.54 um.
+* Logic column: 152.77 - 2 x (2 x 16.72 + 20) = 45.89 um.
+* Die height: SMEM plus 1 um at the north and south edges, rounded to the row
+  height of 0.27 um, gives 353.43 um.
+* Die width: 5 um west port strip, 81.27 um LOADER, the channel, 153.85 um SMEM
+  and the 0.54 um margin, rounded down to the site grid, give 252.61 um. The
+  channel takes what is left, 11.96 um, within the limit of 12 um. The ratio is
+  353.43 / 252.61 = 1.40.
+* Strips: four LOADERs of 69.12 um with three gaps of about 2 um need 282.5 um,
+  which leaves north and south strips of about 35.5 um for the top's own logic.
+
+Utilization counts cells, taps and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 18 10 10
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Size (um)
+     - Floorplan
+     - Placed
+   * - ``u_smem``
+     - 98.23 to 252.07
+     - 1.08 to 352.62
+     - 153.85 by 351.54
+     - 52.2%
+     - 53.6%
+   * - vertical channel (``glu``)
+     - 86.29 to 98.23
+     - 35.37 to 317.79
+     - 11.96 wide
+     -
+     -
+   * - ``u_loader0``
+     - 5.02 to 86.29
+     - 248.67 to 317.79
+     - 81.27 by 69.12
+     - 57.9%
+     - 61.4%
+   * - ``u_loader1``
+     - 5.02 to 86.29
+     - 177.66 to 246.78
+     - 81.27 by 69.12
+     - 57.9%
+     - 61.4%
+   * - ``u_loader2``
+     - 5.02 to 86.29
+     - 106.38 to 175.50
+     - 81.27 by 69.12
+     - 57.9%
+     - 61.4%
+   * - ``u_loader3``
+     - 5.02 to 86.29
+     - 35.37 to 104.49
+     - 81.27 by 69.12
+     - 57.9%
+     - 61.4%
+   * - west port strip (``glu``)
+     - 0 to 5.02
+     - 35.37 to 317.79
+     - 5 wide
+     -
+     -
+   * - north strip (``glu``)
+     - 0 to 98.23
+     - 317.79 to 353.43
+     - 35.6 high
+     -
+     -
+   * - south strip (``glu``)
+     - 0 to 98.23
+     - 0 to 35.37
+     - 35.4 high
+     -
+     -
+
+Placement repair adds buffers, so a placed partition may lie up to 6 points
+above its floorplan utilization and 2 below.
+
+Pins and regions
+----------------
+
+Each LOADER is placed R0. Its 711 index and tile pins lie on its west edge on
+M4 and M6, about 0.1 um apart (69 um / 711). Its return and credit pins take
+the lower half of its east edge and its request pins the upper half, facing its
+band of the channel. Its clock pin sits at the middle of that edge, with the
+reset, enable, test and status pins beside it. SMEM's pins for LOADER N lie at
+that LOADER's band in the same order (LOADER 0's share the lower half of its
+band), its fill pins on its west edge above the
+middle of LOADER 0's band, and its clock pin at mid-height. The channel holds
+each LOADER's request, credit and return stations at its band, the clock trunk
+and the root clock gates. The north strip holds the fill register and
+pass-through station 1, with the ``tex_in`` pins above the LOADER column and the
+``l1_*`` pins above the channel. The south strip holds pass-through station 2,
+the AHB-Lite slave and registers, the crossings, the reset synchronizer and the
+clock entry below the channel. The flow fences the registers of each strip
+along its die edge.
+
+The pass-through bus runs on M7 over the LOADER column, clear of the trunk, for
+about 320 um between the stations. Every bit has a strong driver, because
+320 um of M7 (about 47 fF) exceeds the 46 fF limit of SDFHx1.
+
+The longest return path runs from a read register in the east bank channel to
+lane 0 at the top of the west edge, about 350 um. The crossbar is spread along
+that path and has the whole cycle.
+
+Partition port budgets
+----------------------
+
+Every LOADER pin on the east edge faces its own station in the channel, within
+12 um, so one budget serves all four placements. SMEM's pins for each LOADER
+face that LOADER's stations at its band, so SMEM's budget holds at all four
+bands. Like the top's port budgets, every partition budget counts from the mean
+arrival of the clock at the partition's registers, not from its clock pin.
+
+The top's share of a station path is about 135 ps: 50 ps clock to output,
+40 ps for up to 15 um of wire with one buffer, 20 ps between taps and 25 ps of
+variation. A budget of 300 ps covers it with margin in both directions. The
+same budget serves the partitions' other pins that meet a register of ``glu``
+on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 40
+
+   * - Pins
+     - Input delay
+     - Output delay
+     - Derivation
+   * - LOADER ``req_*``, ``crd``, ``rsp_*``, SMEM ``reqN_*``, ``crdN``,
+       ``rspN_*``, ``fill_*``
+     - 300 ps
+     - 300 ps
+     - station path, see above
+   * - ``rst_n`` (both), ``cfg_enable`` (LOADER)
+     - 300 ps
+     -
+     - from a ``glu`` register on the ungated clock
+   * - ``stat_tile`` (LOADER)
+     -
+     - 300 ps
+     - to the ``glu`` pulse register
+   * - ``busy`` (both)
+     -
+     - 550 ps
+     - the root gate's clock at the tap runs about 250 ps ahead of the
+       partition's registers, and the enable passes the top's OR logic
+   * - LOADER ``idx_*``
+     - 450 ps
+     - 450 ps
+     - top budget of 420 ps plus 30 ps for the port buffer and the west strip
+   * - LOADER ``tile_*``
+     - 500 ps
+     - 500 ps
+     - top budget of 470 ps plus 30 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out`` (both)
+     - 450 ps
+     - 450 ps
+     - top scan budget of 267 ps plus the wire from the south strip
+   * - every pin in scan shift
+     - 3000 ps
+     - 3000 ps
+     - top budget of 2500 ps plus 500 ps for port buffers and wires
+
+``cfg_enable`` reaches ``idx_ready`` through one AND gate, so that path has
+1066.7 - 28 - 300 - 450 = 288.7 ps inside the LOADER. ``busy`` leaves
+1066.7 - 28 - 550 = 488.7 ps inside the partition. Hold at the partition pins
+is closed flat.
+
+Power grid and IR drop
+======================
+
+Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and their
+power pins on M6. The top routes signals up to M7 and adds M7 straps (10.8 um
+pitch) and M8 and M9 straps (21.6 um pitch, 1.6 um wide), joined to the
+partitions' M6 pins. M8 and M9 carry only power, and the top's supply pins are
+its M9 straps. The static IR-drop limit of 3% of the supply is shared out
+because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level
+     - Static IR-drop limit
+   * - top grid (M7 to M9)
+     - 2.0%
+   * - each partition (M1 to M6)
+     - 1.0%
+
+Each SRAM is taken at 5 mW, its power at full read rate, for the IR analysis.
+
+Clock tree
+==========
+
+The core clock enters at the south edge below the middle of the channel
+(x = 92.3 um). A scripted H-tree runs on M7 up the channel (and on M6 in the
+strips) to a root at mid-height (y = 176.7 um), splits to the midpoints between
+LOADERs 0 and 1 and between LOADERs 2 and 3 (y = 247.7 and 105.4 um, about
+71 um from the root), and ends at one tap per LOADER at the middle of its east
+edge (y = 283.2, 212.2, 140.9 and 69.9 um on x = 86.3 um, about 35 um further).
+SMEM's clock pin sits at mid-height next to the root (y = 176.9 um), and its tap
+is matched to the LOADER taps with the same buffer stages and wire. A root clock
+gate sits at each partition tap. The top's own flops (stations, fill register,
+pass-through stations, core side of the crossings) get taps of the same tree and
+local trees balanced to the partitions' internal latency, because hold at every
+LOADER, station and SMEM pin depends on two tap arrivals under variation at FF.
+The ``fab_clk`` tree is local to the south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target at SS
+     - Limit
+   * - tap arrivals (partition taps and the top's own flops)
+     - within 20 ps
+   * - insertion delay
+     - under 595 ps
+   * - skew across the block
+     - under 100 ps
+   * - budget from clock entry to the taps
+     - 250 ps
+   * - budget inside a partition
+     - 250 ps
+
+The estimate for the insertion delay is about 500 ps.
+
+Test
+====
+
+Both clock domains have full scan with clock gating throughout. Chains stay
+inside their partition and are stitched by location after a first global
+placement. The reset synchronizer flops stay out of the chains, and every clock
+gate's test enable takes ``scan_en``. The flop counts are those of the placed
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 30 25
+
+   * - Level
+     - Chains
+     - ``scan_in`` / ``scan_out`` bits
+     - Flops a chain
+   * - LOADER N (N = 0 to 3)
+     - 4 each
+     - ``[4N+3:4N]``
+     - 1,390 to 1,391
+   * - SMEM
+     - 4
+     - ``[19:16]``
+     - 1,562 to 1,563
+   * - ``glu``, core domain
+     - 2
+     - ``[21:20]``
+     - 1,644 and 1,645
+   * - ``glu``, fabric domain
+     - 1
+     - ``[22]``
+     - 103
+   * - total
+     - 23
+     -
+     -
+
+``scan_out`` is tied to 0 in the RTL, and the chains are stitched in the
+netlist.
+
+Verification
+============
+
+The specification and a transaction-level reference model come first. The
+self-checking testbench of ``glu`` is written from this specification by an
+engineer other than the RTL's author. It checks every beat against the model,
+checks that ``tex_out`` equals ``tex_in`` of two cycles before in every run,
+checks that no port accepts a transfer while the logic behind it is in reset,
+and tests each partition where it stands. Its runs are below, one simulation
+each, and all of them pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - Stimulus and checks
+     - Figure (limit), measured
+   * - ``+test=workload``
+     - uniform random rows, 12 distinct of 16, all four LOADERs, random
+       transposition, prompt credits, no fills, with the activity for power
+     - ``cycles_per_100_tiles`` (500), 334.6
+   * - ``+test=peak``
+     - 16 distinct rows a vector, vectors back to back, each LOADER on its own
+       four banks
+     - ``peak_cycles_per_100_tiles`` (400), 400.0
+   * - ``+test=latency``
+     - an idle vector on each LOADER, a back-to-back peak stream on all four,
+       and bursts of three vectors into an idle LOADER with nine distinct rows
+       in the second
+     - ``latency_cycles`` (30), 29
+   * - ``+test=formats``
+     - row-major and transposed beats of patterned rows, duplicate counts from
+       2 to 16, all-equal indices, every LOADER on one bank, beat credits
+       withheld and returned late
+     -
+   * - ``+test=fills``
+     - a fill and a read of one row at offsets from -3 to 9 cycles around the
+       handshake, rows filled twice back to back and apart, fills while every
+       LOADER is disabled and SMEM idle, then a core reset and a read back
+     -
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic with CTRL = 0xB (LOADER 2 disabled),
+       fills in cycles ``d - 3`` to ``d`` and during the reset, fills in cycles
+       0 to 2 and credits in cycles 1 and 2 after the release, SRAM contents
+       read back
+     -
+   * - ``+test=fabric_reset``
+     - fabric reset alone in mid-traffic with CTRL = 0xD, LOADERs finishing
+       accepted vectors, a CTRL write in the first cycle after the reset, and a
+       reset right after a CTRL write
+     -
+   * - ``+test=enable``
+     - each LOADER disabled and enabled in mid-traffic with late beat credits,
+       gates closing, all LOADERs disabled
+     -
+   * - ``+test=csr``
+     - every register and reset value, unmapped reads, writes to read-only
+       addresses, every HSIZE, IDLE, BUSY, unselected and stalled transfers, a
+       read right after a write, SYNCED, busy bits, TILES and FILLS against the
+       model
+     -
+   * - ``+test=order``
+     - a fill stream that delays an older vector's last row so that a younger
+       tile completes first, tiles in acceptance order, no buffer reuse before
+       its tile leaves, alone and with the other LOADERs at peak
+     -
+
+All runs together must stay under 40 seconds. Besides the testbench, a short
+four-state simulation (``glu_xcheck_tb``) holds both resets with every strobe
+low and all data unknown, releases them with every CTRL enable clear, and checks
+that no control output is unknown in the 400 cycles after reset. It passes on
+the RTL. A scan shift simulation that passes a pattern through each of the 23
+chains is planned.
+
+Protocol models
+---------------
+
+The request, credit and return protocol between the LOADERs and SMEM, with
+fills and tile-buffer reuse, is model-checked in Murphi. ``make model`` runs
+both models with Rumur outside CI.
+
+* The message model holds two LOADERs, two banks and small credit counts, and
+  treats any message that a state does not expect as an error.
+* The pipeline model runs the pick, grant and pending-set update cycle by cycle,
+  with the tables of this plan and only the stalls and bypasses stated here.
+
+They check that every credit and pending entry has exactly one owner, that a
+read returns the last fill written before its grant, that tiles leave in
+acceptance order with every slot filled from its own row, and that no state
+deadlocks. The duplicate finder, the beat formats, ``LANES = 8`` and the
+AHB-Lite side are left out. Their findings and the decisions they forced are
+not recorded here yet.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. Coverage and the first full layout pass come first.
+At the freeze the outline joins the locked limits, coverage is added to the
+checks run on every landing, and later changes follow the ECO rules.
