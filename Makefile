@@ -149,3 +149,9 @@ clean:
 
 FORCE:
 
+# Routing, hand-off views and the top's assembly, then continuous integration
+-include flow/backend.mk
+-include flow/top.mk
+include ci.mk
+include model/model.mk
+

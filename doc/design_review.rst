@@ -7,7 +7,8 @@ by working concrete cases through it and recomputing its budgets. Each fault
 found is listed below with its fix and the run that covers it. R12 to R15 come
 from a second pass over the fixed plan. Runs named ``+test=...`` are runs of the
 testbench (see the plan's section on verification), and all of them pass on the
-RTL. An entry marked planned has no run or check yet.
+RTL. The protocol models are those of the plan's section on protocol models,
+and both pass. An entry marked planned has no run or check yet.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,9 @@ RTL. An entry marked planned has no run or check yet.
        per LOADER in SMEM, so 16 rows are held and the loop carries 16/7 rows
        a cycle.
      - ``+test=peak`` and ``+test=latency`` at ``LANES = 4``, the value
-       chosen. Protocol models (``make model``): planned.
+       chosen. Protocol models (``make model``): ``glu_pick`` at one and two
+       picks a cycle (staging, credits, no row lost or repeated) and
+       ``glu_protocol`` (request credits and staging).
    * - R5
      - Back to back at peak, a vector accepted when the tile before last
        completed waited behind 16 picks of the previous vector, and its beat 0
@@ -131,7 +134,9 @@ RTL. An entry marked planned has no run or check yet.
      - Tiles leave in acceptance order. A buffer is reused only when its tile
        is the oldest, is complete and has started to leave.
      - ``+test=order`` (alone and with the other LOADERs at peak). Protocol
-       models (order): planned.
+       model ``glu_protocol`` (tiles in acceptance order, no slot written
+       twice, reuse of a buffer by a third vector). The reuse margin is argued
+       from the pipeline timing in the plan and not checked by the model.
    * - R13
      - A fill had moved from the fill register into SMEM when the SMEM gate
        closed, before the SRAM write, and a later core reset lost it.

@@ -232,6 +232,11 @@ Every cycle in which ``l1_valid`` is high writes the four rows of group
 never refused outside the reset windows. A write replaces the whole row. FILLS
 counts the accepted fill cycles.
 
+A fill always wins its four banks, so reads of a bank wait while fills to it
+continue. A fill to a bank in every cycle holds off every read of that bank for
+as long as the stream lasts. Because the port has no ready, the L1 must leave
+gaps in its fills to a bank whose rows are being read.
+
 Texture pass-through
 ====================
 
@@ -503,15 +508,16 @@ Two fills of one row
 Fills and reads of one bank
    A fill takes its four banks in SMEM's fill input register cycle and always
    wins them. A read of a taken bank waits while the LOADER picks its next
-   oldest row in another bank. A read waits as long as fills keep taking its
-   bank, so the L1 must leave gaps in its fill stream. Every cycle in which no
-   fill takes a bank lets one waiting read of that bank through. A stream of
-   consecutive groups takes each bank one cycle in four. The latency limit and
-   the throughput figures hold only for cycles without fills.
+   oldest row in another bank, and it waits for as long as fills keep taking
+   its bank (see L1 fill port). Every cycle in which no fill takes a bank lets
+   one waiting read of that bank through. A stream of consecutive groups takes
+   each bank one cycle in four. The latency limit and the throughput figures
+   hold only for cycles without fills.
 
 Several LOADERs on one bank
-   Each bank grants one of the LOADERs that picked it, round robin, with its
-   pointer moving past the winner. Without fills a LOADER waits for at most
+   Each bank grants one of the LOADERs that picked it, round robin. Its
+   pointer moves past the winner on each grant and stays where it is in a cycle
+   in which a fill takes the bank. Without fills a LOADER waits for at most
    three grants to other LOADERs. Two LOADERs that read the same row each get
    their own read.
 

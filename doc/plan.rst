@@ -132,11 +132,12 @@ cycle and can be picked in the next one.
 Every cycle each LOADER's pick logic chooses its oldest pending row whose bank
 is not taken by the fill in SMEM's fill input register (at ``LANES = 8`` also
 the oldest remaining row in another bank that the fill does not take). Each bank
-grants at most one of the LOADERs that picked it, round robin, with its pointer
-moving past the winner. Granted rows leave the pending set in the same cycle,
-and each grant returns one request credit in the next. This pick, grant and
-update closes in one cycle, because a LOADER's next pick depends on this cycle's
-grants.
+grants at most one of the LOADERs that picked it, round robin. Its pointer moves
+only on a grant, to the LOADER after the winner, so a cycle in which a fill
+takes the bank leaves the pointer where it is. Granted rows leave the pending
+set in the same cycle, and each grant returns one request credit in the next.
+This pick, grant and update closes in one cycle, because a LOADER's next pick
+depends on this cycle's grants.
 
 The granted bank reads its SRAM, the read data is registered beside the bank,
 and the return crossbar (one AND-OR per lane) sends it on the lane of the LOADER
@@ -237,6 +238,14 @@ Request credits and staging
 A LOADER holds 16 request credits after reset, one for each row that SMEM can
 hold for it (eight staging slots and eight pending entries). Each row sent costs
 one credit and each grant returns one.
+
+Staging checks its room for an arriving transfer after the move of the same
+cycle. Staged rows move into free pending entries at the end of the cycle, and
+the transfer from the request station enters the slots that this move empties
+at the same clock edge. Sixteen credits fit eight slots and eight entries only
+because of this. A staging register that had to drain before it took a
+transfer, or that moved its rows a cycle after they could go, would overflow
+while its LOADER still held credits.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +357,11 @@ four consecutive cycles. A younger tile that completes first waits, because a
 fill can delay the last row of an older vector.
 
 A buffer is free for a new vector when it holds no tile, or when its tile is the
-oldest, is complete and has started to leave. This is safe because no return
-reaches a buffer sooner than 7 cycles after the new vector's first pick, while
-the last beat of the old tile leaves within 4 cycles of its start.
+oldest, is complete and has started to leave. This is safe because the first
+return of the new vector reaches the buffer no sooner than 13 cycles after its
+handshake (7 cycles after its first pick), while the last beat of the old tile
+leaves within 4 cycles of the tile's start. This margin rests on the pipeline
+timing alone, and the protocol models do not check it.
 
 Beat credits and formats
 ------------------------
@@ -396,9 +407,12 @@ no ready, and a fill always wins its four banks.
    * - SRAM write (end of the bank command cycle)
      - c + 3
 
-A read granted in cycle ``g`` of the same bank reads the old word when
+The order point of a bank is the grant cycle ``g`` of a read against the cycle
+``f`` in which the fill sits in SMEM's fill input register. A read of a row
+that the fill writes, granted in cycle ``g``, returns the old word when
 ``g < f`` and the new word when ``g > f``. ``g = f`` cannot occur, because the
-pick logic skips the banks that the fill takes in cycle ``f``.
+pick logic skips the banks that the fill takes in cycle ``f``. A fill waits for
+nothing, and a read granted before it is carried out before it.
 
 Seen from the ports, a vector accepted in cycle ``a >= c - 4`` returns the new
 data of a fill driven in cycle ``c``. Its rows are granted in cycle ``a + 6``
@@ -406,6 +420,11 @@ or later, which is ``f`` or later, and never in ``f`` itself. For
 ``a <= c - 5`` the order is free, since it depends on how long the rows waited
 in the pending set. Without conflicts, the first row of a vector accepted in
 cycle ``c - 5`` is granted in cycle ``c + 1`` and reads the old word.
+
+Reads of a bank wait while fills to it continue. Round robin bounds the wait of
+a read only between fills, so a fill to a bank in every cycle holds off the
+reads of that bank for as long as the stream lasts. The port cannot slow the
+L1 down, so the L1 must leave gaps in such a stream.
 
 Throughput
 ==========
@@ -997,8 +1016,9 @@ each, and all of them pass on the RTL.
      -
    * - ``+test=fills``
      - a fill and a read of one row at offsets from -3 to 9 cycles around the
-       handshake, rows filled twice back to back and apart, fills while every
-       LOADER is disabled and SMEM idle, then a core reset and a read back
+       handshake (new data required up to 4), rows filled twice back to back
+       and apart, fills while every LOADER is disabled and SMEM idle, then a
+       core reset and a read back
      -
    * - ``+test=core_reset``
      - core reset alone in mid-traffic with CTRL = 0xB (LOADER 2 disabled),
@@ -1037,21 +1057,118 @@ chains is planned.
 Protocol models
 ---------------
 
-The request, credit and return protocol between the LOADERs and SMEM, with
-fills and tile-buffer reuse, is model-checked in Murphi. ``make model`` runs
-both models with Rumur outside CI.
+Two Murphi models in ``model/`` check the request, credit and return protocol
+between the LOADERs and SMEM. ``make model`` runs them outside CI with the
+Debian package ``rumur`` (version 2025.02.02). It builds each verifier under
+``build/model/`` with ``gcc -O2``, runs it with four threads for at most five
+minutes, and prints PASS or FAIL with the number of states explored. A model
+that cannot be built, finds an error or runs past the limit fails.
+``make model MODEL_BUG=N`` builds both models with one of three seeded faults,
+and each fault is found.
 
-* The message model holds two LOADERs, two banks and small credit counts, and
-  treats any message that a state does not expect as an error.
-* The pipeline model runs the pick, grant and pending-set update cycle by cycle,
-  with the tables of this plan and only the stalls and bypasses stated here.
+* The message model (``glu_protocol.m``) treats every station, staging
+  register, pending set, bank command register and return path as a place that
+  a message enters and leaves in any order. It checks that a returned row is
+  written only into the tile buffer of its own vector and into no slot twice,
+  that a read returns the memory value at its grant, that tiles leave in
+  acceptance order, that no request or beat credit is lost, created or
+  exceeded, that no transfer meets a full staging register, and that every run
+  ends with every accepted vector gone.
+* The pipeline model (``glu_pick.m``) runs staging, pick, grant and update cycle
+  by cycle, with the tables of this plan and only the stalls and bypasses
+  stated here. In every cycle its environment chooses a request transfer for
+  each LOADER within its credits and a fill for any bank. It checks that no row
+  is lost or repeated, that staging never overflows, that a bank never takes a
+  read and a fill in the same cycle, that round robin puts the losing LOADER
+  first, that a LOADER with waiting rows is granted within one lost cycle while
+  no fill blocks it, and that a row sees every fill that the fill window
+  promises.
 
-They check that every credit and pending entry has exactly one owner, that a
-read returns the last fill written before its grant, that tiles leave in
-acceptance order with every slot filled from its own row, and that no state
-deadlocks. The duplicate finder, the beat formats, ``LANES = 8`` and the
-AHB-Lite side are left out. Their findings and the decisions they forced are
-not recorded here yet.
+Both run at the smallest size at which requests collide: two LOADERs, two
+banks, one staging slot and two pending entries, which gives three request
+credits a LOADER. Every run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Model
+     - Traffic
+     - States
+     - Time (s)
+   * - ``glu_protocol``
+     - three vectors on LOADER 0, one on LOADER 1, one fill
+     - 11,333,126
+     - 72
+   * - ``glu_pick``, ``LANES = 4``
+     - one pick a cycle, open-ended
+     - 1,378,464
+     - 41
+   * - ``glu_pick``, ``LANES = 8``
+     - two picks a cycle (``MODEL_PICKS=2``), open-ended
+     - 1,430,142
+     - 46
+
+The message model runs past five minutes with a second fill or an open-ended
+stream of vectors, so it takes three vectors on LOADER 0, which is enough to
+reuse a tile buffer. Its vectors have two slots, a tile is one beat, a LOADER
+holds two beat credits, and the read register and the lane register are one
+place. The accept limit is left out, because it only delays an accept. A tile
+leaves in one step, so the tile-buffer reuse margin is not checked (see Tile
+buffers and tile order). The pipeline model has one row a transfer, one SRAM
+row a bank and no tile buffer, and it checks the fill window through the
+pipeline timing alone. It lets a staged row take a pending entry at the end of
+the cycle in which that entry is granted, one cycle before the RTL does. The
+RTL's staging still stays within its eight slots, because the credit of a grant
+comes back as a new staged row six cycles later at the earliest. Neither model
+covers the duplicate finder, the beat formats, resets, clock gates or the
+AHB-Lite side.
+
+The models found no fault of ownership, data, order or deadlock in the
+protocol. Their findings and the decisions taken are below, each with its case
+in ``tests/cases/`` and the testbench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Finding and decision
+     - Testbench run
+   * - ``fill_read_window.txt``
+     - A vector accepted in cycle ``c - 4`` also reads the new data of a fill
+       driven in cycle ``c``, because its first pick falls in the cycle in
+       which the fill takes its banks. One accepted in cycle ``c - 5`` can read
+       the old data. The fill window is stated exactly (see Fill path), and the
+       testbench's reference model uses it.
+     - ``+test=fills``, offsets from -3 to 9, new data required up to offset 4
+   * - ``pick_fill_starvation.txt``
+     - A fill always wins, so a fill stream holds off the reads of its banks
+       for as long as it lasts. Reads of a bank wait while fills to it
+       continue, the L1 must leave gaps, and the latency and throughput limits
+       hold only without fills.
+     - ``+test=order`` holds a row off with 80 cycles of fills to its banks,
+       alone and with the other LOADERs at peak. A stream that writes the held
+       row itself, whose last fill the tile must carry, is planned.
+   * - ``staging_same_cycle_move.txt``
+     - The message model overflowed staging when the move of staged rows could
+       lag behind an arriving transfer. Staging checks its room after the move
+       of the same cycle (see Request credits and staging).
+     - ``+test=formats``, every LOADER on bank 5 with four vectors of 16
+       distinct rows back to back
+   * - ``pick_fill_bank.txt``
+     - Taken from seeded fault 1. A read granted in the bank of the fill in
+       the fill input register would meet the fill in the bank command
+       register. The pick passes over that row for the cycle and takes the
+       next oldest row in another bank.
+     - ``+test=fills`` at offset 4 checks the data. The grant cycles of the
+       case are planned.
+
+Three more decisions came from writing the models. The order point of a bank
+is the read's grant cycle against the fill input register cycle (see Fill
+path), and the round-robin pointer moves only on a grant (see Data flow). A
+tile buffer is released when its tile starts to leave, which is safe only by
+the timing margin given in Tile buffers and tile order.
 
 RTL freeze
 ==========
