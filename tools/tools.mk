@@ -11,6 +11,21 @@ synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 # Layout stage: $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# Stream of a layout with its cells' layouts: $(call gds_merge,DEF,GDS,TOP,LEFS,CELL_GDS,LYT,LOG)
+LAYOUT_EDITOR ?= klayout
+gds_merge = $(LAYOUT_EDITOR) -zz -r $(FLOW_DIR)/stream.py -rd def=$(1) -rd gds=$(2) -rd top=$(3) \
+	-rd lefs="$(4)" -rd cells="$(5)" -rd tech=$(6) > $(7) 2>&1
+
+# Equivalence of a netlist and the RTL: $(call equiv_run,TOP,NETLIST,FOLDER,CLOCKS)
+# EQUIV_HOLD holds inputs (scan_en=0), EQUIV_REMOVE names outputs that the RTL ties off, and
+# EQUIV_BOXES the macros compared at their pins, declared in EQUIV_BOX_FILES. Exit 0 is a proof,
+# 1 a difference, 2 no answer.
+EQUIV_WALL_S ?= 600
+equiv_run = EQUIV_TOP=$(1) EQUIV_NETLIST=$(2) EQUIV_DIR=$(3) EQUIV_CLOCKS="$(4)" \
+	EQUIV_LIBS="$(LAYOUT_LIBS)" EQUIV_HOLD="$(EQUIV_HOLD)" EQUIV_REMOVE="$(EQUIV_REMOVE)" \
+	EQUIV_BOXES="$(EQUIV_BOXES)" EQUIV_BOX_FILES="$(EQUIV_BOX_FILES)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	bash tools/equiv.sh
+
 # Versions, for the run records
 tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
 
