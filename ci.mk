@@ -9,13 +9,25 @@ CI_LEVELS    := glu loader smem
 PLACED_DEF_smem     ?= $(BUILD)/smem/6_place.def
 PLACED_NETLIST_smem ?= $(BUILD)/smem/6_place.v
 
+# Equivalence of the placed SMEM: scan shift held off, scan outputs tied low in the RTL, SRAMs
+# compared at their pins
+EQUIV_CLOCKS_smem := clk
+EQUIV_HOLD        := scan_en=0
+EQUIV_REMOVE      := scan_out
+EQUIV_BOXES       := fakeram_256x128
+EQUIV_BOX_FILES   := tb/fakeram_256x128.sv
+
 # Layout or netlist that the early sign-off judges at each level
 EARLY_glu    ?= $(BUILD)/glu/synth/glu.v
 EARLY_loader ?= $(BUILD)/loader/synth/loader.v
 EARLY_smem   ?= $(PLACED_DEF_smem)
 
+# The partitions' timing views exist at the slow corner only, so the top's early run reads them
+# without Liberty and judges no path into or out of them.
+EARLY_VARS_glu := $(foreach part,loader smem,$(foreach corner,slow typical fast,-D $(part)_$(corner)=))
+
 # Steps of each phase run side by side; the second phase reads what the flow built in the first
-CI_PHASE_1 := $(foreach level,$(CI_LEVELS),bench-$(level)) flow
+CI_PHASE_1 := $(foreach level,$(CI_LEVELS),function-$(level)) flow
 CI_PHASE_2 := equiv $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
 CI_STEPS   := $(CI_PHASE_1) $(CI_PHASE_2)
 
@@ -45,9 +57,9 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary; \
 	test $$failed -eq 0
 
-# Sources, design description and testbench of each level
-$(addprefix ci-step-bench-,$(CI_LEVELS)): ci-step-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
+# Sources, design description, testbench and mutants of each level
+$(addprefix ci-step-function-,$(CI_LEVELS)): ci-step-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
 
 # SMEM through global placement, and the other levels' synthesis
 ci-step-flow:
@@ -59,12 +71,24 @@ ci-step-flow:
 # Placed SMEM netlist against the RTL
 ci-step-equiv:
 	@$(if $(value equiv_run),true,echo "ci: tools/tools.mk defines no equiv_run"; exit 1)
-	$(call equiv_run,glu_smem,$(PLACED_NETLIST_smem),$(CI_DIR)/equiv_smem)
+	@$(call equiv_run,glu_smem,$(PLACED_NETLIST_smem),$(CI_DIR)/equiv_smem,$(EQUIV_CLOCKS_smem))
+
+# Show that the proof fails on the placed SMEM with one AND gate turned into an OR gate
+# This takes several minutes, so it stays out of the CI run.
+.PHONY: equiv-selftest
+equiv-selftest: $(BUILD)/smem/6_place.odb
+	@mkdir -p $(CI_DIR)/equiv_selftest
+	sed -E '0,/^( *)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(PLACED_NETLIST_smem) > $(CI_DIR)/equiv_selftest/smem_gate_changed.v
+	@if cmp -s $(PLACED_NETLIST_smem) $(CI_DIR)/equiv_selftest/smem_gate_changed.v; then echo "selftest: no AND gate to change"; exit 1; fi
+	@status=0; \
+	$(call equiv_run,glu_smem,$(CI_DIR)/equiv_selftest/smem_gate_changed.v,$(CI_DIR)/equiv_selftest/run,$(EQUIV_CLOCKS_smem)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "selftest: expected a difference, got exit $$status"; exit 1; fi; \
+	echo "selftest: the proof fails on the changed gate, as it must"
 
 # Constraints of each level on its synthesized netlist or placed layout
 $(addprefix ci-step-early-,$(CI_LEVELS)): ci-step-early-%:
 	@test -s $(EARLY_$*) || { echo "ci: no $(EARLY_$*) to judge"; exit 1; }
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_$*
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) $(EARLY_VARS_$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_$*
 
 ci-step-floorplan-smem: check-floorplan-smem
 ci-step-floorplan-selftest: check-floorplan-selftest

@@ -362,11 +362,13 @@ proc output_net {inst} {
 }
 
 # Tell buffers and inverters, of any name, by their single input and output
+# Clock buffers and inverters (CKINV*) count too, because repair puts them on shift paths. Clock
+# pins count with signal pins, for kits that mark a clock buffer's pins as clock pins.
 proc one_input {master} {
     set inputs 0
     set outputs 0
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         switch [$mterm getIoType] {
             INPUT { incr inputs }
             OUTPUT { incr outputs }

@@ -1,6 +1,15 @@
 include = "signoff/glu.limits.toml"
 design = "designs/glu.json"
 
+# Timing views of the partitions
+[vars]
+loader_slow = "build/loader/abstract/glu_loader_ss.lib"
+loader_typical = "build/loader/abstract/glu_loader_tt.lib"
+loader_fast = "build/loader/abstract/glu_loader_ff.lib"
+smem_slow = "build/smem/abstract/glu_smem_ss.lib"
+smem_typical = "build/smem/abstract/glu_smem_tt.lib"
+smem_fast = "build/smem/abstract/glu_smem_ff.lib"
+
 [files]
 synth = "build/glu/synth/glu.v"
 def = "build/glu/final/glu.def"
@@ -22,13 +31,13 @@ model = ["tb/fakeram_256x128.sv"]
 name = "glu_loader"
 lef = "build/loader/abstract/glu_loader.lef"
 gds = "build/loader/final/loader.gds"
-lib = { slow = "build/loader/abstract/glu_loader_ss.lib", typical = "build/loader/abstract/glu_loader_tt.lib", fast = "build/loader/abstract/glu_loader_ff.lib" }
+lib = { slow = "$loader_slow", typical = "$loader_typical", fast = "$loader_fast" }
 
 [[macro]]
 name = "glu_smem"
 lef = "build/smem/abstract/glu_smem.lef"
 gds = "build/smem/final/smem.gds"
-lib = { slow = "build/smem/abstract/glu_smem_ss.lib", typical = "build/smem/abstract/glu_smem_tt.lib", fast = "build/smem/abstract/glu_smem_ff.lib" }
+lib = { slow = "$smem_slow", typical = "$smem_typical", fast = "$smem_fast" }
 
 [[crossing]]
 scheme = "reset"
