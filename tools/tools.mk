@@ -31,3 +31,9 @@ tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) 
 
 # Cell count of a synthesis run: $(call synth_cells,FOLDER)
 synth_cells = sed -n 's/^cells //p' $(1)/results.rpt
+
+# Four-state run of the whole RTL from an unknown start: $(call xcheck_run,LOG)
+# The kit's sequential cell models give the clock gate cell; their timing checks are off.
+xcheck_run = $(SIM) sim --timescale 1ns/1ps -f rtl/files.f tb/fakeram_256x128.sv \
+	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify \
+	tb/glu_xcheck_tb.sv --top glu_xcheck_tb --threads $(THREADS) > $(1) 2>&1
