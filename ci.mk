@@ -28,7 +28,7 @@ EARLY_VARS_glu := $(foreach part,loader smem,$(foreach corner,slow typical fast,
 
 # Steps of each phase run side by side; the second phase reads what the flow built in the first
 CI_PHASE_1 := $(foreach level,$(CI_LEVELS),function-$(level)) flow
-CI_PHASE_2 := equiv $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
+CI_PHASE_2 := equiv xcheck $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
 CI_STEPS   := $(CI_PHASE_1) $(CI_PHASE_2)
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
@@ -114,3 +114,14 @@ check-floorplan-selftest:
 	fi
 	@grep -q '^FAIL orientation' $(CI_DIR)/selftest/floorplan_smem.log || { echo "selftest: the check failed, but not on the orientation"; exit 1; }
 	@echo "selftest: the check fails on the flipped bank, as it must"
+
+# Four-state run: no control output unknown after reset, with every enable clear
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@echo "xcheck: four-state run of glu from an unknown start"
+	@status=0; $(call xcheck_run,$(BUILD)/xcheck/xcheck.log) || status=$$?; \
+	tail -3 $(BUILD)/xcheck/xcheck.log; \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+
+ci-step-xcheck: xcheck
