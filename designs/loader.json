@@ -64,7 +64,8 @@
       "+test=fabric_reset",
       "+test=enable",
       "+test=csr",
-      "+test=order"
+      "+test=order",
+      "+test=random_mix"
     ]
   },
   "spec": "doc/plan.rst",

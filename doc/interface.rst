@@ -575,6 +575,11 @@ lies between ``Ek`` and ``Ek+1``, and an assertion of ``rst_n`` falls in cycle
      - kept
      - kept
 
+With ``test_mode`` high the reset synchronizer is bypassed, so ``rst_n`` reaches
+the top level's flops directly. A fill driven in the cycle in which ``rst_n``
+rises is then written and counted in FILLS. The tester uses this to control reset from the
+scan ports.
+
 A fabric reset is sampled at ``hclk`` edges. An AHB-Lite transfer whose address
 phase falls in a cycle in which ``ahb_reset_n`` is low is ignored, and one in
 the first cycle in which ``ahb_reset_n`` is high is accepted. A core reset does

@@ -7,7 +7,7 @@ package glu_ref_pkg;
   localparam int HISTORY = 8;
 
   // A vector accepted in cycle a sees every fill driven in a cycle up to a + ORDER_WINDOW.
-  localparam int ORDER_WINDOW = 3;
+  localparam int ORDER_WINDOW = 4;
 
   // One accepted index vector
   class glu_ref_vector;

@@ -28,6 +28,12 @@ module glu_tb;
   // Rows 0 to 255 (addresses 0 to 15 of every bank) are kept for directed fills
   localparam int DIRECTED_ROWS = 256;
 
+  // Vectors of rows one index bit apart, per LOADER
+  localparam int NEAR_VECTORS = 256;
+
+  // Length of the random mix
+  localparam int MIX_CYCLES = 6000;
+
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real WATCHDOG_NS = 60000.0;
 
@@ -56,6 +62,7 @@ module glu_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b1;
   logic ahb_reset_n = 1'b0;
+  logic test_mode = 1'b0;
 
   // Design ports
   logic [3:0]   idx_valid = '0;
@@ -89,7 +96,7 @@ module glu_tb;
     .hclk           (hclk),
     .ahb_reset_n    (ahb_reset_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (23'd0),
     .scan_out       (scan_out),
     .idx0_valid     (idx_valid[0]),
@@ -595,7 +602,8 @@ module glu_tb;
       if (cycle == reset_release_at) begin
         rst_n = 1'b1;
         core_in_reset = 1'b0;
-        release_cycle = cycle + 1;
+        // Test mode bypasses the reset synchronizer, which moves cycle 0 two cycles earlier
+        release_cycle = test_mode ? cycle - 1 : cycle + 1;
         tiles_since_reset = 0;
         fills_since_reset = 0;
       end
@@ -758,6 +766,22 @@ module glu_tb;
       ahb_idle();
       ahb_wdata = data;
     end
+  endtask
+
+  // Synchronous fabric reset with a read in the first cycle with ahb_reset_n high
+  task automatic fabric_reset_read(int hold, bit [11:0] address, output bit [31:0] read_data);
+    @(negedge hclk);
+    ahb_reset_n = 1'b0;
+    ahb_idle();
+    repeat (hold) @(negedge hclk);
+    ahb_reset_n = 1'b1;
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_write = 1'b0;
+    ahb_addr = address;
+    @(negedge hclk);
+    ahb_idle();
+    read_data = ahb_rdata;
   endtask
 
   // ------------------------------------------------------------------
@@ -957,22 +981,36 @@ module glu_tb;
     check_counters("peak");
   endtask
 
+  // Sixteen rows, one in every bank, in random slots
+  function automatic bit [191:0] every_bank_vector(int low);
+    bit [11:0] rows [16];
+    for (int s = 0; s < 16; s++)
+      rows[s] = {8'(low / 16 + random_below(256 - low / 16)), 4'(s)};
+    return pack_vector(rows, 16);
+  endfunction
+
   // Latency from handshake to beat 0: idle, back to back at peak, and a burst into an idle LOADER
   task automatic test_latency();
     int worst;
+    int idle_latency;
+    bit [31:0] id;
     start_up(4'hF);
     worst = 0;
+    ahb_read_word(ID_ADDRESS, id);
+    idle_latency = id == ID_BASE + 8 ? 21 : 29;
 
-    // Idle vectors, one LOADER at a time
+    // Idle vectors without conflicts, one LOADER at a time
     for (int n = 0; n < 4; n++) begin
       reset_latency();
-      send(n, random_vector(16, 0), n % 2);
+      send(n, every_bank_vector(0), n % 2);
       drain("idle vector");
       note($sformatf("idle vector on loader %0d: latency %0d", n, latency_max));
+      if (latency_max != idle_latency)
+        fail($sformatf("loader %0d: idle vector latency %0d, expected %0d", n, latency_max, idle_latency));
       worst = latency_max > worst ? latency_max : worst;
     end
 
-    // Back to back at peak on all four
+    // Back to back at peak on all four; at four lanes the accept limit keeps every vector at the idle latency
     reset_latency();
     for (int n = 0; n < 4; n++)
       traffic_style[n] = STYLE_PEAK;
@@ -980,6 +1018,8 @@ module glu_tb;
     stop_traffic();
     drain("peak stream");
     note($sformatf("back to back at peak: latency %0d to %0d", latency_min, latency_max));
+    if (idle_latency == 29 && (latency_min != 29 || latency_max != 29))
+      fail($sformatf("back to back at peak: latency %0d to %0d, expected 29", latency_min, latency_max));
     worst = latency_max > worst ? latency_max : worst;
 
     // Bursts of three vectors into idle LOADERs
@@ -1010,6 +1050,64 @@ module glu_tb;
           data[128*j + 16*e +: 16] = {row[11:0], 4'(e)};
     end
     return data;
+  endfunction
+
+  // Sixteen distinct rows of one bank into every LOADER in one cycle
+  task automatic one_bank_round(int bank);
+    longint start;
+    longint first_beat;
+    longint earliest;
+    longint latest;
+    start = cycle + 8;
+    for (int n = 0; n < 4; n++)
+      send(n, one_bank_vector(bank, 0), (bank + n) % 2, start);
+    drain("one bank round");
+    earliest = cycle;
+    latest = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (last_accepted[n] != start)
+        fail($sformatf("bench: loader %0d took the bank %0d vector in cycle %0d, planned %0d", n, bank,
+                       last_accepted[n], start));
+      first_beat = last_tile_cycle[n] - 3;
+      earliest = first_beat < earliest ? first_beat : earliest;
+      latest = first_beat > latest ? first_beat : latest;
+    end
+    if (latest - earliest > 3)
+      fail($sformatf("bank %0d: tiles of four loaders on one bank started %0d cycles apart, round robin allows 3",
+                     bank, latest - earliest));
+  endtask
+
+  // Eight slots on one row and eight on rows one index bit away from it, each bit used once, in random slots
+  function automatic bit [191:0] near_vector();
+    bit [11:0] centre;
+    bit [11:0] slot [16];
+    int bits [12];
+    int order [16];
+    int j;
+    int swap;
+    bit [191:0] packed_row;
+    centre = random_row(0);
+    for (int b = 0; b < 12; b++)
+      bits[b] = b;
+    for (int s = 0; s < 16; s++)
+      order[s] = s;
+    for (int b = 11; b > 0; b--) begin
+      j = random_below(b + 1);
+      swap = bits[b];
+      bits[b] = bits[j];
+      bits[j] = swap;
+    end
+    for (int s = 15; s > 0; s--) begin
+      j = random_below(s + 1);
+      swap = order[s];
+      order[s] = order[j];
+      order[j] = swap;
+    end
+    for (int k = 0; k < 16; k++)
+      slot[order[k]] = k < 8 ? centre : centre ^ (12'd1 << bits[k - 8]);
+    for (int s = 0; s < 16; s++)
+      packed_row[12*s +: 12] = slot[s];
+    return packed_row;
   endfunction
 
   task automatic test_formats();
@@ -1047,6 +1145,19 @@ module glu_tb;
       for (int n = 0; n < 4; n++)
         send(n, one_bank_vector(5, 0), (v + n) % 2);
     drain("one bank");
+
+    // Four LOADERs on one bank from the same cycle. Round robin grants them in turn while all four keep
+    // picking, so their last rows are granted in four consecutive cycles and their tiles start together.
+    note("round robin on every bank");
+    for (int bank = 0; bank < 16; bank++)
+      one_bank_round(bank);
+
+    // Rows whose indices differ from a repeated row in a single bit are distinct rows
+    note("rows one index bit apart");
+    for (int v = 0; v < NEAR_VECTORS; v++)
+      for (int n = 0; n < 4; n++)
+        send(n, near_vector(), random32() & 1);
+    drain("rows one index bit apart");
 
     // Credits withheld, then returned late
     note("beat credits withheld and returned late");
@@ -1099,7 +1210,7 @@ module glu_tb;
     bit [11:0] rows [16];
     start_up(4'hF);
 
-    // Fill and read of one row around the order window (offsets up to 3 must see the fill)
+    // Fill and read of one row around the order window (offsets up to 4 must see the fill)
     note("fills around the order window");
     block = 0;
     free_before = model.later_values_seen;
@@ -1229,11 +1340,29 @@ module glu_tb;
     send(3, rows_to_vector(rows), 1'b1);
     drain("read back");
     check_counters("after the core reset");
+
+    // Release a core reset in test mode, where a fill in the cycle in which rst_n rises is taken
+    note("core reset in test mode");
+    test_mode = 1'b1;
+    r = cycle + 20;
+    reset_assert_at = cycle + 4;
+    reset_release_at = r;
+    fill_at(r - 1, 9, random512());
+    fill_at(r, 10, random512());
+    fill_at(r + 1, 11, random512());
+    wait_until_cycle(r + 4);
+    test_mode = 1'b0;
+    for (int s = 0; s < 16; s++)
+      rows[s] = 12'(36 + s % 12);
+    send(3, rows_to_vector(rows), 1'b0);
+    drain("read back after test mode");
+    check_counters("after the core reset in test mode");
   endtask
 
   // Fabric reset alone in mid-traffic
   task automatic test_fabric_reset();
     longint accepted_then [4];
+    bit [31:0] data;
     start_up(4'hD);
     must_not_accept[1] = 1'b0;
     for (int n = 0; n < 4; n++) begin
@@ -1242,9 +1371,19 @@ module glu_tb;
     end
     wait_cycles(400);
 
+    // The status copy reads 0 until the first handshakes after the reset complete
+    note("fabric reset with a TILES read in the first cycle after it");
+    ahb_read_word(TILES_ADDRESS, data);
+    if (data == 0)
+      fail("bench: TILES 0 before the fabric reset");
+    fabric_reset_read(3, TILES_ADDRESS, data);
+    if (data !== 0)
+      fail($sformatf("TILES read in the first cycle after the fabric reset: %0d, expected 0", data));
+    ahb_read_word(STATUS_ADDRESS, data);
+    if (data[8] !== 1'b0)
+      fail("STATUS SYNCED set before the first CTRL handshake after the fabric reset");
+
     // The core keeps running, then takes CTRL 0 and stops accepting once it holds nothing
-    note("fabric reset");
-    fabric_reset(3, 1'b0, 0);
     ahb_expect(CTRL_ADDRESS, 32'h0, "CTRL after the fabric reset");
     wait_synced("CTRL 0 after the fabric reset");
     wait_cycles(4);
@@ -1454,6 +1593,28 @@ module glu_tb;
     check_counters("tile order");
   endtask
 
+  // Random vectors on every LOADER against a random fill stream, with prompt and late beat credits
+  task automatic test_random_mix();
+    start_up(4'hF);
+    late_min = 5;
+    late_max = 40;
+    for (int n = 0; n < 4; n++) begin
+      traffic_style[n] = STYLE_RANDOM;
+      credit_mode[n] = n % 2 ? CREDIT_LATE : CREDIT_PROMPT;
+    end
+    for (int c = 0; c < MIX_CYCLES; c++) begin
+      if (random_below(100) < 30)
+        fill_at(cycle + 2, random_below(1024), random512());
+      @(posedge clk);
+      if (c % 2000 == 1999)
+        note($sformatf("%0d tiles, %0d fills", total_tiles(), fills_driven));
+    end
+    stop_traffic();
+    drain("random mix");
+    note($sformatf("%0d rows took a fill from the order-free part of the window", model.later_values_seen));
+    check_counters("random mix");
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
 
@@ -1496,6 +1657,7 @@ module glu_tb;
       "enable":       test_enable();
       "csr":          test_csr();
       "order":        test_order();
+      "random_mix":   test_random_mix();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
