@@ -240,12 +240,14 @@ hold for it (eight staging slots and eight pending entries). Each row sent costs
 one credit and each grant returns one.
 
 Staging checks its room for an arriving transfer after the move of the same
-cycle. Staged rows move into free pending entries at the end of the cycle, and
-the transfer from the request station enters the slots that this move empties
-at the same clock edge. Sixteen credits fit eight slots and eight entries only
-because of this. A staging register that had to drain before it took a
-transfer, or that moved its rows a cycle after they could go, would overflow
-while its LOADER still held credits.
+cycle. Staged rows move at the end of the cycle into pending entries that were
+free at its start, and the transfer from the request station enters the slots
+that this move empties at the same clock edge. Sixteen credits fit eight slots
+and eight entries only because of this. A staging register that had to drain
+before it took a transfer would overflow while its LOADER still held credits.
+An entry granted in cycle t takes a new row at the end of cycle t + 1, four
+cycles before the row sent on the credit of that grant can enter staging at the
+end of cycle t + 5, so the refill has four cycles of margin.
 
 .. list-table::
    :header-rows: 1
@@ -1102,12 +1104,12 @@ credits a LOADER. Every run passes.
      - 72
    * - ``glu_pick``, ``LANES = 4``
      - one pick a cycle, open-ended
-     - 1,378,464
-     - 41
+     - 1,345,872
+     - 42
    * - ``glu_pick``, ``LANES = 8``
      - two picks a cycle (``MODEL_PICKS=2``), open-ended
-     - 1,430,142
-     - 46
+     - 1,389,392
+     - 44
 
 The message model runs past five minutes with a second fill or an open-ended
 stream of vectors, so it takes three vectors on LOADER 0, which is enough to
@@ -1117,10 +1119,10 @@ place. The accept limit is left out, because it only delays an accept. A tile
 leaves in one step, so the tile-buffer reuse margin is not checked (see Tile
 buffers and tile order). The pipeline model has one row a transfer, one SRAM
 row a bank and no tile buffer, and it checks the fill window through the
-pipeline timing alone. It lets a staged row take a pending entry at the end of
-the cycle in which that entry is granted, one cycle before the RTL does. The
-RTL's staging still stays within its eight slots, because the credit of a grant
-comes back as a new staged row six cycles later at the earliest. Neither model
+pipeline timing alone. Like the RTL, it moves a staged row only into a pending
+entry that was free at the start of the cycle. Copies of the model that refilled
+at the end of cycle t + 5 still passed, and one that refilled at t + 6
+overflowed staging, which confirms the margin stated above. Neither model
 covers the duplicate finder, the beat formats, resets, clock gates or the
 AHB-Lite side.
 

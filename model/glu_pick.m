@@ -132,6 +132,7 @@ var
   staging: staging_t;
   station: transfer_t;
   request: transfer_t;
+  moved: 0..PENDING;
   choice: 0..BANKS;
   candidate: loader_t;
   had_entries: boolean;
@@ -269,13 +270,18 @@ begin
     end;
 
     -- move staged rows into free entries in order
+    -- Fill only the entries that were free at the start of the cycle, because
+    -- the RTL chooses them from its registered valid bits. An entry granted in
+    -- this cycle is refilled at the end of the next.
     undefine staging;
     staging.count := 0;
+    moved := 0;
     for i := 0 to STAGING - 1 do
       if i < loader[n].staging.count then
-        if pending.count < PENDING then
+        if loader[n].pending.count + moved < PENDING then
           pending.row[pending.count] := loader[n].staging.row[i];
           pending.count := pending.count + 1;
+          moved := moved + 1;
         else
           staging.row[staging.count] := loader[n].staging.row[i];
           staging.count := staging.count + 1;
@@ -283,7 +289,7 @@ begin
       end;
     end;
 
-    assert staging.count = 0 | pending.count = PENDING "staged row left behind a free entry";
+    assert staging.count = 0 | loader[n].pending.count + moved = PENDING "staged row left behind a free entry";
 
     -- take the request station into staging
     for i := 0 to TRANSFER - 1 do
