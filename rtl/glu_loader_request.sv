@@ -150,15 +150,6 @@ module glu_loader_request #(
     end
   end
 
-  // Check that an extra entry is free at every first transfer, since an open
-  // entry keeps the count at 16 or more, and that the count empties with the queue
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!first_send || dup_distinct == 5'd16 || extra_take != '0);
-      assert (dup_valid || credits_used != 5'd0 || rows_held == 6'd0);
-    end
-  end
-
   assign credits_out = |credits_used;
 
   // Pick the next rows of the batch

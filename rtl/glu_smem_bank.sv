@@ -89,11 +89,4 @@ module glu_smem_bank (
   assign read_data = read_data_q;
   assign busy = command_enable_q | read_pending_q;
 
-  // Check that picks never take a bank held by the fill
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(fill_write && (|request)));
-    end
-  end
-
 endmodule

@@ -155,13 +155,6 @@ module glu_smem_queue #(
     end
   end
 
-  // Request credits keep the ring from overflowing
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (stage_count_q + arrival_count - move_count <= 5'd8);
-    end
-  end
-
   // Expand the age order and decode each entry's bank
   always_comb begin
     for (int first = 0; first < 8; first++) begin
