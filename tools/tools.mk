@@ -13,7 +13,7 @@ pnr_run = $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # Stream of a layout with its cells' layouts: $(call gds_merge,DEF,GDS,TOP,LEFS,CELL_GDS,LYT,LOG)
 LAYOUT_EDITOR ?= klayout
-gds_merge = $(LAYOUT_EDITOR) -zz -r $(FLOW_DIR)/stream.py -rd def=$(1) -rd gds=$(2) -rd top=$(3) \
+gds_merge = $(LAYOUT_EDITOR) -zz -r $(FLOW_DIR)/stream.py -rd design=$(1) -rd gds=$(2) -rd top=$(3) \
 	-rd lefs="$(4)" -rd cells="$(5)" -rd tech=$(6) > $(7) 2>&1
 
 # Equivalence of a netlist and the RTL: $(call equiv_run,TOP,NETLIST,FOLDER,CLOCKS)
