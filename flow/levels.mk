@@ -15,11 +15,11 @@ MACRO_LEFS_loader :=
 MACRO_LIBS_loader :=
 MACRO_LEFS_smem   := $(SRAM_LEF)
 MACRO_LIBS_smem   := $(SRAM_LIB)
-MACRO_LEFS_glu    := $(BUILD)/loader/abstract/glu_loader.lef $(BUILD)/smem/abstract/glu_smem.lef
-MACRO_LIBS_glu    := $(BUILD)/loader/abstract/glu_loader_ss.lib $(BUILD)/smem/abstract/glu_smem_ss.lib
+MACRO_LEFS_glu    := $(BUILD)/loader/views/glu_loader.lef $(BUILD)/smem/views/glu_smem.lef
+MACRO_LIBS_glu    := $(BUILD)/loader/views/glu_loader_ss.lib $(BUILD)/smem/views/glu_smem_ss.lib
 
 # Macros of synthesis
-# The top reads the timing models of the placed partitions, so that its netlist names them as
+# The top reads the timing models of the routed partitions, so that its netlist names them as
 # cells, without the parameters of the RTL's instances.
 SYNTH_MACRO_LEFS_smem := $(SRAM_LEF)
 SYNTH_MACRO_LIBS_smem := $(SRAM_LIB)
@@ -45,6 +45,11 @@ MAX_ROUTING_LAYER_glu    := M7
 WIRE_RC_loader :=
 WIRE_RC_smem   :=
 WIRE_RC_glu    := -h_resistance 0.0161 -h_capacitance 0.183 -v_resistance 0.0159 -v_capacitance 0.159
+
+# Hold cells of the top
+# The kit's HB delay cells give about twice the hold delay of a buffer for their area, so the
+# top frees their RVT versions for hold repair alone; the platform's *xp* pattern bars them.
+HOLD_CELLS_glu := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Scan chains: clock port and the scan port index of each of its chains
 SCAN_CHAINS_loader := clk:0,1,2,3

@@ -7,9 +7,19 @@ file mkdir $reports
 
 set_thread_count $::env(THREADS)
 
-# Read the slow corner
-foreach lib [concat $::env(LAYOUT_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# Read the slow corner, or each corner that the stage names
+# A stage with corners gets the Liberty of each, cells and macros, in LIBS_<corner>.
+if {[info exists ::env(TIMING_CORNERS)]} {
+    define_corners {*}$::env(TIMING_CORNERS)
+    foreach corner $::env(TIMING_CORNERS) {
+        foreach lib $::env(LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LAYOUT_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 source $::env(FLOW_DIR)/util.tcl

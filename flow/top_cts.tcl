@@ -1,0 +1,131 @@
+# Local clock trees of the top level and repair after them
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+open_stage 7_htree
+set block [ord::get_db_block]
+
+# Register clock pins on a net
+proc register_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+# Find the roots of the local trees
+# These are the H-tree's tap nets that reach registers, and every clock port whose net reaches
+# registers without an H-tree (the fabric clock in the south strip).
+set roots {}
+foreach net [get_nets -quiet clk_htree_*] {
+    if {[llength [register_loads $net]] > 0} {
+        lappend roots [get_full_name $net]
+    }
+}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net ne "" && [llength [register_loads $net]] > 0} {
+            lappend roots [get_full_name $net]
+        }
+    }
+}
+if {[llength $roots] == 0} {
+    error "flow: no tap of the H-tree reaches a register"
+}
+puts "flow: local trees on [join $roots {, }]"
+set root_sinks [dict create]
+foreach root $roots {
+    dict set root_sinks $root [lmap pin [register_loads [get_nets $root]] {get_full_name $pin}]
+}
+
+# Build the local trees
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $roots -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+
+# Read the constraints again so that the port budgets follow the tree
+estimate_parasitics -placement
+read_built_constraints
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Insertion delay of each partition's registers: its clock pin's arrival and its own tree
+set partition_latency {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $pin] slew_max_rise]
+        set inside [internal_latency [[$inst getMaster] getName] $slew]
+        set latency [expr {[mean_arrival $pin] + $inside}]
+        puts [format "flow: %s registers at %.1f ps, %.1f of them inside" [$inst getName] $latency $inside]
+        lappend partition_latency $latency $inside
+    }
+}
+set inside_total [tcl::mathop::+ {*}[lmap {latency inside} $partition_latency {set inside}]]
+set latencies [lmap {latency inside} $partition_latency {set latency}]
+set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+# Pad each local tree at its root up to the partitions' insertion delay
+# A local tree is shorter than a partition's own, and hold at every partition port depends on
+# both arrivals, so delay buffers go in behind each tap until the tree's mean latency comes
+# within half a buffer of the partitions' mean.
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_limit 16
+if {$inside_total == 0.0} {
+    puts "flow: the partition views carry no clock tree latency, so the local trees are not padded"
+} else {
+    puts [format "flow: local trees padded towards %.1f ps" $target]
+    foreach root $roots {
+        if {![string match clk_htree_* $root]} {
+            continue
+        }
+        set sinks [dict get $root_sinks $root]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $root] -filter "direction == output"]]
+        unset_dont_touch $driver
+        unset_dont_touch [get_nets $root]
+        set step 20.0
+        set latency [mean_arrival $sinks]
+        set before $latency
+        for {set count 0} {$count < $pad_limit && $target - $latency > $step / 2.0} {incr count} {
+            set location [lrange [[$block findInst [get_full_name $driver]] getLocation] 0 1]
+            set location [lmap value $location {expr {$value / 1000.0}}]
+            insert_buffer -net $root -buffer_cell $pad_cell -location $location \
+                -buffer_name ${root}_pad$count -net_name ${root}_pad$count
+            estimate_parasitics -placement
+            set last $latency
+            set latency [mean_arrival $sinks]
+            set step [expr {max(5.0, $latency - $last)}]
+        }
+        set_dont_touch $driver
+        puts [format "flow: %s padded by %d buffers, from %.1f to %.1f ps" $root $count $before $latency]
+    }
+}
+
+# Repair limits, setup and hold, then legalize
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold
+detailed_placement
+check_placement
+report_hold_share cts
+
+save_stage 8_cts
+estimate_parasitics -placement
+write_stage_report cts

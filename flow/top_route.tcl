@@ -1,0 +1,126 @@
+# Routing of the top level
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+open_stage 8_cts
+set_wire_rc -clock -layers {M6 M5}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Keep vias off the partitions' edges
+# The partitions' abstracts block M1 to M6 up to their edges, with pins on M4 and M6 on
+# every other track. A via just outside an edge leaves an M4 or M6 line end within the
+# end-of-line space of that blockage, so the top's cuts stay 0.15 um clear of every edge and
+# its wires reach the pins straight along their layers.
+set edge_keepout [expr {round(0.15 * $dbu)}]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions $inst
+    }
+}
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    foreach layer {V3 V4 V5 V6} {
+        set cut [$tech findLayer $layer]
+        odb::dbObstruction_create $block $cut [expr {$x1 - $edge_keepout}] $y1 $x1 $y2
+        odb::dbObstruction_create $block $cut $x2 $y1 [expr {$x2 + $edge_keepout}] $y2
+        odb::dbObstruction_create $block $cut $x1 [expr {$y1 - $edge_keepout}] $x2 $y1
+        odb::dbObstruction_create $block $cut $x1 $y2 $x2 [expr {$y2 + $edge_keepout}]
+    }
+}
+puts "flow: cuts kept [expr {$edge_keepout / double($dbu)}] um off the edges of [llength $partitions] partitions"
+
+# Cut the top's M6 supply straps back from the partitions' pin edges
+# The straps ended 0.13 um before an edge, so the pins on the tracks beside a strap end had no
+# room for a wire. They now end 1 um before it, and the vias in the part cut away go with it.
+set strap_gap [expr {round(1.0 * $dbu)}]
+set m6 [$tech findLayer M6]
+set trimmed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            foreach inst $partitions {
+                set box [$inst getBBox]
+                if {[$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} {
+                    continue
+                }
+                set west_zone [list [expr {[$box xMin] - $strap_gap}] [$box xMin]]
+                set east_zone [list [$box xMax] [expr {[$box xMax] + $strap_gap}]]
+                if {[$sbox isVia]} {
+                    foreach zone [list $west_zone $east_zone] {
+                        lassign $zone low high
+                        if {[$sbox xMax] > $low && [$sbox xMin] < $high} {
+                            odb::dbSBox_destroy $sbox
+                            incr trimmed
+                            break
+                        }
+                    }
+                    continue
+                }
+                if {[$sbox getTechLayer] ne $m6} {
+                    continue
+                }
+                lassign $west_zone low high
+                if {[$sbox xMax] > $low && [$sbox xMax] <= $high && [$sbox xMin] < $low} {
+                    odb::dbSBox_create $swire $m6 [$sbox xMin] [$sbox yMin] $low [$sbox yMax] [$sbox getWireShapeType]
+                    odb::dbSBox_destroy $sbox
+                    incr trimmed
+                    break
+                }
+                lassign $east_zone low high
+                if {[$sbox xMin] >= $low && [$sbox xMin] < $high && [$sbox xMax] > $high} {
+                    odb::dbSBox_create $swire $m6 $high [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]
+                    odb::dbSBox_destroy $sbox
+                    incr trimmed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "flow: $trimmed supply shapes cut back from partition edges"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Hold back routing capacity on each layer
+foreach item $::env(LAYER_ADJUST) {
+    lassign [split $item :] layer share
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Route globally, failing on any overflow
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_built_constraints
+write_stage_report global_route_first
+
+# Repair on the global routes and legalize
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold
+detailed_placement
+report_hold_share global_route
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement
+
+# Route in detail, the H-tree first
+# The H-tree's nets are the clock nets that carry the double-width rule.
+set tree_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend tree_nets [$net getName]
+    }
+}
+puts "flow: [llength $tree_nets] H-tree nets routed first"
+detailed_route -output_drc $reports/route_drc.rpt -first_nets $tree_nets -verbose 1
+check_wiring
+report_net_routing > $reports/htree_routing.rpt
+
+save_stage 9_route
