@@ -3,12 +3,12 @@ design = "designs/glu.json"
 
 # Timing views of the partitions
 [vars]
-loader_slow = "build/loader/abstract/glu_loader_ss.lib"
-loader_typical = "build/loader/abstract/glu_loader_tt.lib"
-loader_fast = "build/loader/abstract/glu_loader_ff.lib"
-smem_slow = "build/smem/abstract/glu_smem_ss.lib"
-smem_typical = "build/smem/abstract/glu_smem_tt.lib"
-smem_fast = "build/smem/abstract/glu_smem_ff.lib"
+loader_slow = "build/loader/views/glu_loader_ss.lib"
+loader_typical = "build/loader/views/glu_loader_tt.lib"
+loader_fast = "build/loader/views/glu_loader_ff.lib"
+smem_slow = "build/smem/views/glu_smem_ss.lib"
+smem_typical = "build/smem/views/glu_smem_tt.lib"
+smem_fast = "build/smem/views/glu_smem_ff.lib"
 
 [files]
 synth = "build/glu/synth/glu.v"
@@ -29,13 +29,13 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "glu_loader"
-lef = "build/loader/abstract/glu_loader.lef"
+lef = "build/loader/views/glu_loader.lef"
 gds = "build/loader/final/loader.gds"
 lib = { slow = "$loader_slow", typical = "$loader_typical", fast = "$loader_fast" }
 
 [[macro]]
 name = "glu_smem"
-lef = "build/smem/abstract/glu_smem.lef"
+lef = "build/smem/views/glu_smem.lef"
 gds = "build/smem/final/smem.gds"
 lib = { slow = "$smem_slow", typical = "$smem_typical", fast = "$smem_fast" }
 

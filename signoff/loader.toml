@@ -89,3 +89,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[allow]]
+what = "constant_output"
+names = ["req_mask[16]", "req_mask[32]", "req_mask[33]", "req_mask[48]", "req_mask[49]", "req_mask[50]", "req_mask[64]", "req_mask[65]", "req_mask[66]", "req_mask[67]", "req_mask[80]", "req_mask[81]", "req_mask[82]", "req_mask[83]", "req_mask[84]", "req_mask[96]", "req_mask[97]", "req_mask[98]", "req_mask[99]", "req_mask[100]", "req_mask[101]", "req_mask[112]", "req_mask[113]", "req_mask[114]", "req_mask[115]", "req_mask[116]", "req_mask[117]", "req_mask[118]"]
+reason = "the row in request slot s is the first of its index at tile slot s or later, so its mask bits for slots below s are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the LOADER has no reset synchronizer or clock mux for test mode to bypass; the pin keeps the partitions' test interface alike"
