@@ -49,6 +49,26 @@ The records next to this file give the causes and fixes.
      - n/a
      - n/a
      - 1,430 (own cells)
+   * - R1 (:doc:`r1_partition_routes`)
+     - d8b2392
+     - loader
+     - GDS, whole sign-off run
+     - +84.3
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 3,554
+   * - R2
+     - d8b2392
+     - smem
+     - detailed route
+     - +81.8
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (router)
+     - 6,134
    * - P1 (:doc:`p1_first_placement`)
      - 7b214d7
      - loader

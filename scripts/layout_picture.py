@@ -21,7 +21,7 @@ if layout_file.endswith(".def"):
 
 view = lay.LayoutView()
 view.load_layout(layout_file, options, True)
-view.max_hier()
+view.max_hier_levels = 1
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
