@@ -152,6 +152,7 @@ FORCE:
 # Routing, hand-off views and the top's assembly, then continuous integration
 -include flow/backend.mk
 -include flow/top.mk
+include flow/targets.mk
 include ci.mk
 include model/model.mk
 

@@ -27,6 +27,9 @@ CLOCK_LAYERS    ?= M5-M6
 SETUP_MARGIN ?= 10
 HOLD_MARGIN  ?= 15
 
+# Hold margin of a level, where it differs from the common one
+hold_margin = $(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))
+
 # Global routing capacity held back on each layer, from the congestion of the first route
 # LOADER routes at the platform's 0.25 with its tightest gcells at 93%. In SMEM only M5 and M6
 # pass over the SRAMs, and at 0.25 the crossings of the first SRAM column and bank channel
@@ -48,9 +51,9 @@ FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 CELL_GDS := $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN FILL_CELLS ROUTE_SLACK_LIMIT
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_LAYERS SETUP_MARGIN FILL_CELLS ROUTE_SLACK_LIMIT
 
-backend_settings = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+backend_settings = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(call hold_margin,$(1)) \
 	$(ROUTE_SLACK_LIMIT) $(LAYER_ADJUST_$(1)) $(FILL_CELLS) $(CORNER_LIBS_ff) $(call corner_macro_libs,$(1),ff)
 
 # Run one stage of a level at the slow and fast corners, or at the corners given
@@ -59,7 +62,7 @@ define backend_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "flow: $(1) $(3)"
 	@start=$$(date +%s); \
-	$(call level_env,$(1)) $(call corner_env,$(1),$(or $(4),ss ff)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_$(1))" $(5) \
+	$(call level_env,$(1)) $(call corner_env,$(1),$(or $(4),ss ff)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_$(1))" HOLD_MARGIN=$(call hold_margin,$(1)) $(5) \
 	  $(call pnr_run,$(FLOW_DIR)/$(2),$(BUILD)/$(1)/logs/$(3).log) \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(3).time

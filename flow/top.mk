@@ -27,7 +27,7 @@ define top_stage
 	@echo "flow: glu $(2)"
 	@start=$$(date +%s); \
 	$(call level_env,glu) $(call corner_env,glu,$(TOP_CORNERS)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_glu)" \
-	  HOLD_CELLS="$(HOLD_CELLS_glu)" $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
+	  HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
 	  || { tail -20 $(BUILD)/glu/logs/$(2).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/glu/logs/$(2).time
 endef
@@ -59,10 +59,10 @@ $(BUILD)/glu/9_route.odb: $(BUILD)/glu/9_route.stamp
 
 # Fill, final database, DEF, netlist and parasitics
 $(BUILD)/glu/10_final.stamp: $(BUILD)/glu/9_route.odb FORCE
-	$(call write_stamp,$< $(FLOW_DIR)/top_finish.tcl $(top_files),$(top_settings))
+	$(call write_stamp,$< $(FLOW_DIR)/finish.tcl $(top_files),$(top_settings))
 
 $(BUILD)/glu/10_final.odb $(BUILD)/glu/final/glu.def $(BUILD)/glu/final/glu.v $(BUILD)/glu/final/glu.spef &: $(BUILD)/glu/10_final.stamp
-	$(call top_stage,top_finish.tcl,10_final)
+	$(call top_stage,finish.tcl,10_final)
 
 # Stream with the cells' and the partitions' layouts
 $(BUILD)/glu/final/glu.gds: $(BUILD)/glu/final/glu.def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)

@@ -63,3 +63,18 @@ proc report_hold_share {stage} {
     puts [format "flow: %s hold cells %d, %.1f of %.1f um2 of cell area (%.1f%%)" $stage $hold_count \
         $hold_area $total_area [expr {100.0 * $hold_area / $total_area}]]
 }
+
+# Write the routed wire length of every net of the H-tree
+proc report_tree_wires {path} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set handle [open $path w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+        puts $handle [format "%-32s %8.2f um" [$net getName] $length]
+    }
+    close $handle
+}

@@ -1,6 +1,7 @@
 # Local clock trees of the top level and repair after them
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/backend_util.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 open_stage 7_htree
 set block [ord::get_db_block]
@@ -117,6 +118,72 @@ if {$inside_total == 0.0} {
         puts [format "flow: %s padded by %d buffers, from %.1f to %.1f ps" $root $count $before $latency]
     }
 }
+
+# Drive the pass-through bus on M7
+# Each bit runs about 320 um from station 1 in the north strip to station 2 in the south strip,
+# over the LOADER column, where only M7 is free of the partitions. Repair strings buffers along
+# such a net through the west port strip, which then cannot be routed, so every bit gets one
+# strong buffer at station 1 and an unbuffered M7 wire to station 2 instead.
+set bus_cell BUFx12f_ASAP7_75t_R
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bus_buffers {}
+set bus_bits {}
+foreach inst [$block getInsts] {
+    if {![regexp {^tex_south_q\\?\[(\d+)} [$inst getName] -> bit]} {
+        continue
+    }
+    set load [$inst findITerm D]
+    set inverters {}
+    set iterm $load
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "flow: tex_south_q\[$bit\] has an undriven input"
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend bus_buffers [$cell getName]
+        } elseif {[regexp {^(CK)?INV} $master]} {
+            lappend inverters $cell
+            set load [$cell findITerm A]
+        } else {
+            break
+        }
+        set iterm [$cell findITerm A]
+    }
+    if {![regexp "^tex_north_q\\\\?\\\[$bit\\\\?\\\]" [$cell getName]]} {
+        error "flow: tex_south_q\[$bit\] is driven from [$cell getName], not from station 1"
+    }
+    dict set bus_bits $bit [list north $cell south $inst load $load inverters $inverters]
+}
+if {[dict size $bus_bits] == 0} {
+    error "flow: no bit of the pass-through bus found"
+}
+if {[llength $bus_buffers] > 0} {
+    remove_buffers {*}$bus_buffers
+}
+set bus_nets {}
+dict for {bit info} $bus_bits {
+    lassign [lrange [[dict get $info south] getLocation] 0 1] south_x south_y
+    foreach inverter [dict get $info inverters] {
+        $inverter setLocation $south_x $south_y
+    }
+    set north [dict get $info north]
+    lassign [lrange [$north getLocation] 0 1] north_x north_y
+    set load [dict get $info load]
+    set driver [insert_buffer -buffer_cell $bus_cell \
+        -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+        -location [list [expr {$north_x / double($dbu)}] [expr {$north_y / double($dbu)}]] \
+        -buffer_name tex_drive_$bit -net_name tex_wire_$bit]
+    set net [[$load getNet] getName]
+    lappend bus_nets $net
+    set_dont_touch $driver
+}
+set_dont_touch [get_nets $bus_nets]
+set_net_routing -layers M7 [get_nets $bus_nets]
+puts "flow: [dict size $bus_bits] bits of the pass-through bus driven by $bus_cell, [llength $bus_buffers] buffers removed"
+estimate_parasitics -placement
 
 # Repair limits, setup and hold, then legalize
 repair_design

@@ -1,6 +1,7 @@
 # Routing of the top level
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/backend_util.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 open_stage 8_cts
 set_wire_rc -clock -layers {M6 M5}
@@ -38,49 +39,58 @@ puts "flow: cuts kept [expr {$edge_keepout / double($dbu)}] um off the edges of 
 
 # Cut the top's M6 supply straps back from the partitions' pin edges
 # The straps ended 0.13 um before an edge, so the pins on the tracks beside a strap end had no
-# room for a wire. They now end 1 um before it, and the vias in the part cut away go with it.
+# room for a wire. They now end 1 um before it, and the vias in the part cut away go with it,
+# as do supply shapes wholly inside that margin.
 set strap_gap [expr {round(1.0 * $dbu)}]
 set m6 [$tech findLayer M6]
+
+proc touches_layer {sbox layer} {
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+    }
+    return [expr {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer}]
+}
+
 set trimmed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
+            set low [$sbox xMin]
+            set high [$sbox xMax]
+            set remove 0
             foreach inst $partitions {
                 set box [$inst getBBox]
                 if {[$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} {
                     continue
                 }
-                set west_zone [list [expr {[$box xMin] - $strap_gap}] [$box xMin]]
-                set east_zone [list [$box xMax] [expr {[$box xMax] + $strap_gap}]]
-                if {[$sbox isVia]} {
-                    foreach zone [list $west_zone $east_zone] {
-                        lassign $zone low high
-                        if {[$sbox xMax] > $low && [$sbox xMin] < $high} {
-                            odb::dbSBox_destroy $sbox
-                            incr trimmed
-                            break
-                        }
+                set west [expr {[$box xMin] - $strap_gap}]
+                set east [expr {[$box xMax] + $strap_gap}]
+                if {([$sbox xMin] >= $west && [$sbox xMax] <= [$box xMin])
+                        || ([$sbox xMin] >= [$box xMax] && [$sbox xMax] <= $east)} {
+                    set remove 1
+                } elseif {[$sbox isVia]} {
+                    if {[touches_layer $sbox $m6] && (([$sbox xMax] > $west && [$sbox xMin] < [$box xMin])
+                            || ([$sbox xMax] > [$box xMax] && [$sbox xMin] < $east))} {
+                        set remove 1
                     }
-                    continue
-                }
-                if {[$sbox getTechLayer] ne $m6} {
-                    continue
-                }
-                lassign $west_zone low high
-                if {[$sbox xMax] > $low && [$sbox xMax] <= $high && [$sbox xMin] < $low} {
-                    odb::dbSBox_create $swire $m6 [$sbox xMin] [$sbox yMin] $low [$sbox yMax] [$sbox getWireShapeType]
-                    odb::dbSBox_destroy $sbox
-                    incr trimmed
-                    break
-                }
-                lassign $east_zone low high
-                if {[$sbox xMin] >= $low && [$sbox xMin] < $high && [$sbox xMax] > $high} {
-                    odb::dbSBox_create $swire $m6 $high [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]
-                    odb::dbSBox_destroy $sbox
-                    incr trimmed
-                    break
+                } elseif {[$sbox getTechLayer] eq $m6} {
+                    if {$high > $west && $high <= [$box xMin]} {
+                        set high $west
+                    }
+                    if {$low >= [$box xMax] && $low < $east} {
+                        set low $east
+                    }
                 }
             }
+            if {!$remove && $low == [$sbox xMin] && $high == [$sbox xMax]} {
+                continue
+            }
+            if {!$remove} {
+                odb::dbSBox_create $swire $m6 $low [$sbox yMin] $high [$sbox yMax] [$sbox getWireShapeType]
+            }
+            odb::dbSBox_destroy $sbox
+            incr trimmed
         }
     }
 }
@@ -121,6 +131,6 @@ foreach net [[ord::get_db_block] getNets] {
 puts "flow: [llength $tree_nets] H-tree nets routed first"
 detailed_route -output_drc $reports/route_drc.rpt -first_nets $tree_nets -verbose 1
 check_wiring
-report_net_routing > $reports/htree_routing.rpt
+report_tree_wires $reports/htree_wires.rpt
 
 save_stage 9_route
