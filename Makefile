@@ -150,9 +150,10 @@ clean:
 FORCE:
 
 # Routing, hand-off views and the top's assembly, then continuous integration
--include flow/backend.mk
--include flow/top.mk
+include flow/backend.mk
+include flow/top.mk
 include flow/targets.mk
 include ci.mk
 include model/model.mk
+include scripts/scan_shift.mk
 

@@ -93,20 +93,21 @@ flat_env = FLAT_LIBS="$(CORNER_LIBS_$(1)) $(SRAM_LIB)" FLAT_NETLISTS="$(PARTITIO
 
 .PHONY: flat-timing flat-timing-selftest clock-targets clock-targets-selftest
 
+# Run one mode at one corner in a session of its own
+# $(call flat_session,MODE,CORNER)
+define flat_session
+	echo "flat: $(1) at $(2)"; \
+	$(call flat_env,$(2)) FLAT_SDC=$(if $(filter func,$(1)),$(SDC_FUNC_glu),$(SDC_shift_glu)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  FLAT_REPORTS=$(FLAT_DIR) FLAT_SETUP_SLACK_PS=$(FLAT_SETUP_SLACK_PS) FLAT_HOLD_SLACK_PS=$(FLAT_HOLD_SLACK_PS) \
+	  $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log) || status=1; \
+	grep -E '^(PASS|FAIL|Setup|Hold|Linked|Unannotated|Unread)' $(FLAT_DIR)/$(1)_$(2).log || true;
+endef
+
 # One session for each mode and corner; every session runs, and any miss fails the target
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	for mode in $(FLAT_MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    echo "flat: $$mode at $$corner"; \
-	    sdc=$$([ $$mode = func ] && echo $(SDC_FUNC_glu) || echo $(SDC_shift_glu)); \
-	    $(call flat_env,$$corner) FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_DIR) \
-	      FLAT_SETUP_SLACK_PS=$(FLAT_SETUP_SLACK_PS) FLAT_HOLD_SLACK_PS=$(FLAT_HOLD_SLACK_PS) \
-	      $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$${mode}_$$corner.log) || status=1; \
-	    grep -E '^(PASS|FAIL|Setup|Hold|Linked)' $(FLAT_DIR)/$${mode}_$$corner.log || true; \
-	  done; \
-	done; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	exit $$status
 
 clock-targets:

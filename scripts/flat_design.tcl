@@ -35,11 +35,43 @@ foreach pair [setting FLAT_PARTS] {
     }
 }
 
-# Fail on nets that no parasitics reach
+# Fail on nets with loads that no parasitics reach
+# An output that drives nothing, such as the inverted carry of an adder cell, has no wire and no
+# net in the SPEF, so it is counted but not failed.
 utl::teeStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
-if {[regexp {(\d+)\s+unannotated} $annotation -> missing] && $missing > 0} {
-    puts "FAIL inputs: $missing nets have no parasitics"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    puts "FAIL inputs: the parasitic annotation report can't be read"
+    exit 1
+}
+set missing 0
+set unloaded 0
+set section [lindex [split $annotation "\n"] 0]
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found} $line]} {
+        set section $line
+        continue
+    }
+    if {![string match "*unannotated drivers*" $section] || [string trim $line] eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet [string trim $line]]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {$net ne "" && [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr unloaded
+    } else {
+        incr missing
+        puts "No parasitics: [string trim $line]"
+    }
+}
+if {$missing + $unloaded != $listed} {
+    puts "FAIL inputs: $listed unannotated drivers listed, [expr {$missing + $unloaded}] read"
+    exit 1
+}
+puts "Unannotated drivers without a load: $unloaded"
+if {$missing > 0} {
+    puts "FAIL inputs: $missing nets with loads have no parasitics"
     exit 1
 }

@@ -38,12 +38,37 @@ puts "Flat timing of mode $mode at corner $corner"
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Fail on endpoints that no clock times
+# An input port that reads nothing, such as an unused bit of the AHB-Lite write data, ends no
+# path, but the timer lists it; it is counted and left out.
 utl::teeStringBegin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set unconstrained [utl::teeStringEnd]
-if {[regexp -line {^.*unconstrained.*$} $unconstrained line]} {
-    result 0 constrained "$mode $corner: $line"
+set unread 0
+set untimed {}
+foreach line [lrange [split $unconstrained "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
+    if {$port ne "" && [get_property $port direction] eq "input"
+            && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
+        incr unread
+    } else {
+        lappend untimed $name
+    }
 }
+if {[regexp {There are (\d+) unconstrained} $unconstrained -> listed] && $listed != $unread + [llength $untimed]} {
+    puts "FAIL inputs: $listed unconstrained endpoints listed, [expr {$unread + [llength $untimed]}] read"
+    exit 1
+}
+puts "Unread input ports: $unread"
+foreach name $untimed {
+    puts "No clock: $name"
+}
+result [expr {[llength $untimed] == 0}] constrained/$mode/$corner \
+    "[llength $untimed] endpoints that no clock times[expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}]"
 
 # Report the worst paths of each side
 set stem $reports/${mode}_$corner
@@ -53,10 +78,15 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
     -fields {slew capacitance fanout} -digits 1 > ${stem}_hold.rpt
 
 # Setup and hold slack against the limits
-set setup [sta::worst_slack_cmd max]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set hold_tns [sta::total_negative_slack_cmd min]
+# The timer keeps seconds internally; convert to the Liberty's unit, ps in this kit
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    puts "FAIL inputs: no slack was found"
+    exit 1
+}
 puts [format "Setup WNS %.1f ps, TNS %.1f ps" $setup $setup_tns]
 puts [format "Hold WNS %.1f ps, TNS %.1f ps" $hold $hold_tns]
 result [expr {$setup >= $setup_limit}] setup/$mode/$corner [format "worst slack %.1f ps, limit %.1f ps" $setup $setup_limit]

@@ -72,3 +72,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "SMEM has no reset synchronizer or clock mux for test mode to bypass; the pin keeps the partitions' test interface alike"
