@@ -14,6 +14,7 @@ proc um {value} {
 }
 
 # Place a buffer centred on a point and wire it from one net to a new one
+# The new net takes the buffer's name with _out, since Verilog keeps nets and cells in one name space.
 proc add_buffer {name master x y input} {
     set cell [[ord::get_db] findMaster $master]
     set width [expr {[$cell getWidth] / double($::dbu)}]
@@ -21,7 +22,7 @@ proc add_buffer {name master x y input} {
     set inst [odb::dbInst_create $::block $cell $name]
     $inst setLocation [um [expr {$x - $width / 2.0}]] [um [expr {$y - $height / 2.0}]]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     foreach mterm [$cell getMTerms] {
         set iterm [$inst getITerm $mterm]

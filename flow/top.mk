@@ -100,7 +100,7 @@ define flat_session
 	$(call flat_env,$(2)) FLAT_SDC=$(if $(filter func,$(1)),$(SDC_FUNC_glu),$(SDC_shift_glu)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	  FLAT_REPORTS=$(FLAT_DIR) FLAT_SETUP_SLACK_PS=$(FLAT_SETUP_SLACK_PS) FLAT_HOLD_SLACK_PS=$(FLAT_HOLD_SLACK_PS) \
 	  $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log) || status=1; \
-	grep -E '^(PASS|FAIL|Setup|Hold|Linked|Unannotated|Unread)' $(FLAT_DIR)/$(1)_$(2).log || true;
+	grep -E '^(PASS|FAIL|Setup|Hold|Linked|Unannotated|Unread|Endpoints)' $(FLAT_DIR)/$(1)_$(2).log || true;
 endef
 
 # One session for each mode and corner; every session runs, and any miss fails the target

@@ -39,12 +39,14 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 # Fail on endpoints that no clock times
 # An input port that reads nothing, such as an unused bit of the AHB-Lite write data, ends no
-# path, but the timer lists it; it is counted and left out.
+# path, but the timer lists it; it is counted and left out. So is an endpoint that only a
+# set_max_delay bounds, such as the core reset that test_mode hands to the partition resets.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [utl::teeStringEnd]
 set unread 0
 set untimed {}
+set delay_bound {}
 foreach line [lrange [split $unconstrained "\n"] 1 end] {
     set name [string trim $line]
     if {$name eq ""} {
@@ -56,10 +58,18 @@ foreach line [lrange [split $unconstrained "\n"] 1 end] {
             && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
         incr unread
     } else {
-        lappend untimed $name
+        utl::teeStringBegin
+        report_checks -to [get_pins -quiet $name] -path_delay max -unconstrained
+        set bounded [utl::teeStringEnd]
+        if {[regexp -line {^\s*[-\d.]+\s+[-\d.]+\s+max_delay\s*$} $bounded]} {
+            lappend delay_bound $name
+        } else {
+            lappend untimed $name
+        }
     }
 }
-if {[regexp {There are (\d+) unconstrained} $unconstrained -> listed] && $listed != $unread + [llength $untimed]} {
+puts "Endpoints bound by a path delay alone: [llength $delay_bound]"
+if {[regexp {There are (\d+) unconstrained} $unconstrained -> listed] && $listed != $unread + [llength $untimed] + [llength $delay_bound]} {
     puts "FAIL inputs: $listed unconstrained endpoints listed, [expr {$unread + [llength $untimed]}] read"
     exit 1
 }
