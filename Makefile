@@ -79,7 +79,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 
 # Floorplan: die, macros, pins, taps
 $(BUILD)/$(1)/1_floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v $(OUTLINE) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_$(1).tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)) $(TAP_DISTANCE) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(FENCE_DENSITY))
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_$(1).tcl $$(call stage_files,$(1)),$$(call stage_settings,$(1)) $(TAP_DISTANCE) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(TOP_HALO_Y) $(FENCE_DENSITY))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp
 	$$(call layout_stage,$(1),floorplan.tcl,1_floorplan)
@@ -131,7 +131,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Outline of all levels from the synthesized partitions
 $(BUILD)/outline.stamp: $(BUILD)/loader/synth/loader.v $(BUILD)/smem/synth/smem.v FORCE
-	$(call write_stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/outline.tcl,$(LOADER_UTILIZATION) $(SMEM_UTILIZATION) $(LOADER_ASPECT) $(DIE_ASPECT) $(CORE_MARGIN) $(SRAM_GAP_MIN) $(BANK_CHANNEL) $(SMEM_EDGE) $(LOADER_GAP) $(STRIP_MIN) $(WEST_STRIP) $(CHANNEL) $(TAP_DISTANCE))
+	$(call write_stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/outline.tcl,$(LOADER_UTILIZATION) $(SMEM_UTILIZATION) $(LOADER_ASPECT) $(DIE_ASPECT) $(CORE_MARGIN) $(SRAM_GAP_MIN) $(BANK_CHANNEL) $(SMEM_EDGE) $(LOADER_GAP) $(BAND_GAP) $(STRIP_MIN) $(WEST_STRIP) $(CHANNEL) $(TAP_DISTANCE))
 
 $(OUTLINE): $(BUILD)/outline.stamp
 	tclsh $(FLOW_DIR)/outline.tcl $@ $(BUILD)/loader/synth/loader.v $(BUILD)/smem/synth/smem.v
@@ -154,6 +154,7 @@ include flow/backend.mk
 include flow/top.mk
 include flow/targets.mk
 include ci.mk
+include signoff.mk
 include model/model.mk
 include scripts/scan_shift.mk
 

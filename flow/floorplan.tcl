@@ -37,9 +37,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(FLOW_DIR)/floorplan_$level.tcl
 
 # Insert end caps and taps
+set halo_y [expr {$level eq "glu" ? $::env(TOP_HALO_Y) : $::env(MACRO_HALO_Y)}]
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y)
+    -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $halo_y
 
 # Report the utilization, cells and taps and macros over the core
 # Flops count at the area of their scan twins, which the scan step puts in.

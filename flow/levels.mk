@@ -65,7 +65,10 @@ CORE_MARGIN        := 0.54
 SRAM_GAP_MIN       := 1.0
 BANK_CHANNEL       := 20
 SMEM_EDGE          := 1.0
-LOADER_GAP         := 2.0
+# Gaps between the LOADERs hold the repeaters of the pass-through bus. SMEM's pin bands were
+# laid out for gaps of 2 um and stay there.
+LOADER_GAP         := 5.0
+BAND_GAP           := 2.0
 STRIP_MIN          := 15
 WEST_STRIP         := 5
 CHANNEL            := 12
@@ -74,6 +77,10 @@ CHANNEL            := 12
 TAP_DISTANCE := 25
 MACRO_HALO_X := 1.0
 MACRO_HALO_Y := 1.5
+
+# The top keeps rows in the gaps between the LOADERs for the pass-through bus's repeaters, two
+# rows clear of the LOADERs so that no supply rail lies on their edges
+TOP_HALO_Y := 0.54
 
 # Fences of the top's strips, registers over fence area
 FENCE_DENSITY := 0.35
@@ -84,5 +91,5 @@ PLACE_DENSITY_smem   := 0.62
 PLACE_DENSITY_glu    := 0.55
 
 export LOADER_UTILIZATION SMEM_UTILIZATION LOADER_ASPECT DIE_ASPECT CORE_MARGIN SRAM_GAP_MIN
-export BANK_CHANNEL SMEM_EDGE LOADER_GAP STRIP_MIN WEST_STRIP CHANNEL TAP_DISTANCE
-export MACRO_HALO_X MACRO_HALO_Y MIN_ROUTING_LAYER FENCE_DENSITY
+export BANK_CHANNEL SMEM_EDGE LOADER_GAP BAND_GAP STRIP_MIN WEST_STRIP CHANNEL TAP_DISTANCE
+export MACRO_HALO_X MACRO_HALO_Y TOP_HALO_Y MIN_ROUTING_LAYER FENCE_DENSITY

@@ -148,8 +148,16 @@ for {set n 0} {$n < 4} {incr n} {
 }
 
 # Bands of the LOADERs in SMEM's own frame
+# SMEM's pins for each LOADER stay at the bands of a column with BAND_GAP between the LOADERs,
+# which its routed layout was built for; a LOADER lies at most 4.6 um off its band.
+set band_y {}
+for {set n 0} {$n < 4} {incr n} {
+    set band_strip [expr {($die_h - 4 * $loader_h - 3 * $env(BAND_GAP)) / 2.0}]
+    set top_edge [expr {$die_h - $band_strip - $n * ($loader_h + $env(BAND_GAP))}]
+    lappend band_y [expr {floor(($top_edge - $loader_h) / $row) * $row}]
+}
 set smem_bands {}
-foreach y $loader_y {
+foreach y $band_y {
     lappend smem_bands [list [expr {$y - $smem_y}] [expr {$y - $smem_y + $loader_h}]]
 }
 

@@ -1,5 +1,7 @@
 # Stream a DEF with the cells' layouts to GDS
 
+import os
+
 import pya
 
 # Take the layer map and reader options of the platform's technology
@@ -7,7 +9,8 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder, so they are made absolute
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 
 # Read the cells' layouts, which replace their LEF views and stay instances

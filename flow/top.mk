@@ -33,7 +33,7 @@ define top_stage
 endef
 
 # Clock H-tree from its script
-$(BUILD)/glu/7_htree.stamp: $(BUILD)/glu/6_place.odb FORCE
+$(BUILD)/glu/7_htree.stamp: $(BUILD)/glu/6_place.odb $(top_libs) FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/htree.tcl $(top_files),$(top_settings))
 
 $(BUILD)/glu/7_htree.odb: $(BUILD)/glu/7_htree.stamp

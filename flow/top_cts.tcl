@@ -123,9 +123,26 @@ if {$inside_total == 0.0} {
 # Each bit runs about 320 um from station 1 in the north strip to station 2 in the south strip,
 # over the LOADER column, where only M7 is free of the partitions. Repair strings buffers along
 # such a net through the west port strip, which then cannot be routed, so every bit gets one
-# strong buffer at station 1 and an unbuffered M7 wire to station 2 instead.
+# strong buffer at station 1 and a repeater in each of the two outer gaps between the LOADERs,
+# whose rows hold nothing else. An unbuffered wire of the whole length had 0.9 ns of slew.
 set bus_cell BUFx12f_ASAP7_75t_R
+set repeater_cell BUFx4f_ASAP7_75t_R
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set column {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "glu_loader"} {
+        set box [$inst getBBox]
+        lappend column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set column [lsort -integer -decreasing -index 1 $column]
+if {[llength $column] != 4} {
+    error "flow: [llength $column] LOADERs found, four expected"
+}
+set column_west [lindex $column 0 0]
+set column_east [lindex $column 0 2]
+set repeater_rows [list [expr {([lindex $column 0 1] + [lindex $column 1 3]) / 2}] \
+    [expr {([lindex $column 2 1] + [lindex $column 3 3]) / 2}]]
 set bus_buffers {}
 set bus_bits {}
 foreach inst [$block getInsts] {
@@ -164,6 +181,7 @@ if {[llength $bus_buffers] > 0} {
     remove_buffers {*}$bus_buffers
 }
 set bus_nets {}
+set bus_cells {}
 dict for {bit info} $bus_bits {
     lassign [lrange [[dict get $info south] getLocation] 0 1] south_x south_y
     foreach inverter [dict get $info inverters] {
@@ -172,17 +190,26 @@ dict for {bit info} $bus_bits {
     set north [dict get $info north]
     lassign [lrange [$north getLocation] 0 1] north_x north_y
     set load [dict get $info load]
-    set driver [insert_buffer -buffer_cell $bus_cell \
-        -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
-        -location [list [expr {$north_x / double($dbu)}] [expr {$north_y / double($dbu)}]] \
-        -buffer_name tex_drive_$bit -net_name tex_wire_$bit]
-    set net [[$load getNet] getName]
-    lappend bus_nets $net
-    set_dont_touch $driver
+    set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+
+    # Insert from the load back to station 1: the lower repeater, the upper one, the driver
+    set x [expr {min(max(($north_x + $south_x) / 2, $column_west + $dbu), $column_east - $dbu)}]
+    set stages [list [list lower $repeater_cell $x [lindex $repeater_rows 1]] \
+        [list upper $repeater_cell $x [lindex $repeater_rows 0]] [list drive $bus_cell $north_x $north_y]]
+    foreach stage $stages {
+        lassign $stage name cell stage_x stage_y
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pin \
+            -location [list [expr {$stage_x / double($dbu)}] [expr {$stage_y / double($dbu)}]] \
+            -buffer_name tex_${name}_$bit -net_name tex_${name}_$bit]
+        lappend bus_nets [get_full_name [get_nets -of_objects $load_pin]]
+        lappend bus_cells $buffer
+        set load_pin [get_pins [get_full_name $buffer]/A]
+    }
 }
+set_dont_touch $bus_cells
 set_dont_touch [get_nets $bus_nets]
 set_net_routing -layers M7 [get_nets $bus_nets]
-puts "flow: [dict size $bus_bits] bits of the pass-through bus driven by $bus_cell, [llength $bus_buffers] buffers removed"
+puts "flow: [dict size $bus_bits] bits of the pass-through bus driven by $bus_cell and repeated twice by $repeater_cell, [llength $bus_buffers] buffers removed"
 estimate_parasitics -placement
 
 # Repair limits, setup and hold, then legalize

@@ -1,0 +1,46 @@
+# Sign-off of every level
+
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets scan-shift \
+	flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest
+
+.PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+# GDS and hand-off views of every level
+# The top reads the partitions' final views, so they are built first.
+layouts:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-loader views-loader final-smem views-smem
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu
+
+# Build every level, then run each step, also after a failure, and count them
+# The partitions' whole runs go first, because the top's run needs their verdicts. Each writes
+# its report into build/signoff/LEVEL, where the top's run finds it.
+signoff: layouts
+	@mkdir -p $(SIGNOFF_DIR)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step started"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-$$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step failed"; tail -5 $(SIGNOFF_DIR)/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF_DIR)/summary; \
+	test $$failed -eq 0
+
+# Whole run of one level
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# Project scripts for what the command does not judge, and their selftests
+$(addprefix signoff-,$(filter-out run-%,$(SIGNOFF_STEPS))): signoff-%:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $*
+
+# Layout pictures of the final GDS for the documents
+PICTURE_WIDTH ?= 900
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds)
+	@for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$$level/final/$$level.gds doc/layout_$$level.png $(PICTURE_WIDTH); \
+	done
