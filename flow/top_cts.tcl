@@ -124,9 +124,11 @@ if {$inside_total == 0.0} {
 # over the LOADER column, where only M7 is free of the partitions. Repair strings buffers along
 # such a net through the west port strip, which then cannot be routed, so every bit gets one
 # strong buffer at station 1 and a repeater in each of the two outer gaps between the LOADERs,
-# whose rows hold nothing else. An unbuffered wire of the whole length had 0.9 ns of slew.
+# whose rows hold nothing else. An unbuffered wire of the whole length had 0.9 ns of slew, and
+# the middle stretch, up to 190 um with its turns, needs more than a BUFx4f (0.37 ns).
 set bus_cell BUFx12f_ASAP7_75t_R
 set repeater_cell BUFx4f_ASAP7_75t_R
+set middle_cell BUFx8_ASAP7_75t_R
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set column {}
 foreach inst [$block getInsts] {
@@ -195,7 +197,7 @@ dict for {bit info} $bus_bits {
     # Insert from the load back to station 1: the lower repeater, the upper one, the driver
     set x [expr {min(max(($north_x + $south_x) / 2, $column_west + $dbu), $column_east - $dbu)}]
     set stages [list [list lower $repeater_cell $x [lindex $repeater_rows 1]] \
-        [list upper $repeater_cell $x [lindex $repeater_rows 0]] [list drive $bus_cell $north_x $north_y]]
+        [list upper $middle_cell $x [lindex $repeater_rows 0]] [list drive $bus_cell $north_x $north_y]]
     foreach stage $stages {
         lassign $stage name cell stage_x stage_y
         set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pin \
@@ -209,7 +211,7 @@ dict for {bit info} $bus_bits {
 set_dont_touch $bus_cells
 set_dont_touch [get_nets $bus_nets]
 set_net_routing -layers M7 [get_nets $bus_nets]
-puts "flow: [dict size $bus_bits] bits of the pass-through bus driven by $bus_cell and repeated twice by $repeater_cell, [llength $bus_buffers] buffers removed"
+puts "flow: [dict size $bus_bits] bits of the pass-through bus driven by $bus_cell and repeated by $middle_cell and $repeater_cell, [llength $bus_buffers] buffers removed"
 estimate_parasitics -placement
 
 # Repair limits, setup and hold, then legalize
