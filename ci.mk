@@ -57,9 +57,10 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary; \
 	test $$failed -eq 0
 
-# Sources, design description, testbench and mutants of each level
+# Sources, design description, testbench, coverage and mutants of each level
+# Coverage joined at the RTL freeze.
 $(addprefix ci-step-function-,$(CI_LEVELS)): ci-step-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
 
 # SMEM through global placement, and the other levels' synthesis
 ci-step-flow:

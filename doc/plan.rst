@@ -717,8 +717,12 @@ margin around its core.
   and the 0.54 um margin, rounded down to the site grid, give 252.61 um. The
   channel takes what is left, 11.96 um, within the limit of 12 um. The ratio is
   353.43 / 252.61 = 1.40.
-* Strips: four LOADERs of 69.12 um with three gaps of about 2 um need 282.5 um,
-  which leaves north and south strips of about 35.5 um for the top's own logic.
+* Strips: four LOADERs of 69.12 um with three gaps of about 5 um need 291.5 um,
+  which leaves north and south strips of about 31 um for the top's own logic.
+  The gaps hold rows for the repeaters of the pass-through bus (see Clock tree
+  and the top's layout record). SMEM's pins for each LOADER stay at the bands
+  of a column with 2 um gaps, for which SMEM was laid out, so a LOADER lies up
+  to 4.6 um off its band, which the channel absorbs.
 
 Utilization counts cells, taps and macros over the core area.
 
@@ -740,50 +744,50 @@ Utilization counts cells, taps and macros over the core area.
      - 53.6%
    * - vertical channel (``glu``)
      - 86.29 to 98.23
-     - 35.37 to 317.79
+     - 30.78 to 322.38
      - 11.96 wide
      -
      -
    * - ``u_loader0``
      - 5.02 to 86.29
-     - 248.67 to 317.79
+     - 253.26 to 322.38
      - 81.27 by 69.12
      - 57.9%
      - 61.4%
    * - ``u_loader1``
      - 5.02 to 86.29
-     - 177.66 to 246.78
+     - 179.01 to 248.13
      - 81.27 by 69.12
      - 57.9%
      - 61.4%
    * - ``u_loader2``
      - 5.02 to 86.29
-     - 106.38 to 175.50
+     - 105.03 to 174.15
      - 81.27 by 69.12
      - 57.9%
      - 61.4%
    * - ``u_loader3``
      - 5.02 to 86.29
-     - 35.37 to 104.49
+     - 30.78 to 99.90
      - 81.27 by 69.12
      - 57.9%
      - 61.4%
    * - west port strip (``glu``)
      - 0 to 5.02
-     - 35.37 to 317.79
+     - 30.78 to 322.38
      - 5 wide
      -
      -
    * - north strip (``glu``)
      - 0 to 98.23
-     - 317.79 to 353.43
-     - 35.6 high
+     - 322.38 to 353.43
+     - 31.1 high
      -
      -
    * - south strip (``glu``)
      - 0 to 98.23
-     - 0 to 35.37
-     - 35.4 high
+     - 0 to 30.78
+     - 30.8 high
      -
      -
 
@@ -810,8 +814,13 @@ clock entry below the channel. The flow fences the registers of each strip
 along its die edge.
 
 The pass-through bus runs on M7 over the LOADER column, clear of the trunk, for
-about 320 um between the stations. Every bit has a strong driver, because
-320 um of M7 (about 47 fF) exceeds the 46 fF limit of SDFHx1.
+about 320 um between the stations. Every bit has a strong driver (BUFx12f) at
+station 1, because 320 um of M7 (about 47 fF) exceeds the 46 fF limit of
+SDFHx1, and a repeater (BUFx4f) in each of the two outer gaps between the
+LOADERs, because a single wire of that length has about 0.9 ns of slew against
+the limit of 320 ps. Only M7 crosses the LOADERs, so the repeaters need rows
+under the bus, which the 5 um gaps give. The flow keeps repair off these
+nets.
 
 The longest return path runs from a read register in the east bank channel to
 lane 0 at the top of the west edge, about 350 um. The crossbar is spread along
@@ -885,7 +894,8 @@ Power grid and IR drop
 
 Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and their
 power pins on M6. The top routes signals up to M7 and adds M7 straps (10.8 um
-pitch) and M8 and M9 straps (21.6 um pitch, 1.6 um wide), joined to the
+pitch), M8 straps (10.8 um pitch, 1.6 um wide) and M9 straps (21.6 um pitch,
+1.6 um wide), joined to the
 partitions' M6 pins. M8 and M9 carry only power, and the top's supply pins are
 its M9 straps. The static IR-drop limit of 3% of the supply is shared out
 because the drops of the two levels add.
@@ -967,7 +977,7 @@ levels.
    * - ``glu``, core domain
      - 2
      - ``[21:20]``
-     - 1,644 and 1,645
+     - 1,646 and 1,647
    * - ``glu``, fabric domain
      - 1
      - ``[22]``
@@ -1053,8 +1063,16 @@ All runs together must stay under 40 seconds. Besides the testbench, a short
 four-state simulation (``glu_xcheck_tb``) holds both resets with every strobe
 low and all data unknown, releases them with every CTRL enable clear, and checks
 that no control output is unknown in the 400 cycles after reset. It passes on
-the RTL. A scan shift simulation that passes a pattern through each of the 23
-chains is planned.
+the RTL.
+
+The scan shift simulation (``make scan-shift``) runs on the final netlists of
+every level, the top's with every partition instance in place. It traces each
+chain from ``scan_out`` back to ``scan_in``, checks its length and inversion
+against the stitching report, and shifts a fill, a walking one and a
+pseudo-random stream through it with ``scan_en`` and ``test_mode`` high. Every
+bit that leaves must match, and none may be unknown. Hold repair puts inverters
+into the chains, so the expected stream follows the traced inversion. The run
+has no delays, so shift timing is left to the shift mode of the timing checks.
 
 Protocol models
 ---------------
@@ -1175,6 +1193,30 @@ the timing margin given in Tile buffers and tile order.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. Coverage and the first full layout pass come first.
-At the freeze the outline joins the locked limits, coverage is added to the
-checks run on every landing, and later changes follow the ECO rules.
+The RTL is frozen as it stands at commit bbcfdfa, which the first full layout
+pass of every level was built from and which no report, review or failing test
+has asked to change since. The freeze is declared on 2026-12-22. Coverage of
+lines and branches (100% at every level, with no exclusion) now runs in CI
+beside the bench and the mutants, and any later RTL change needs a reason from
+a report, a review or a failing test.
+
+The outline follows from the frozen RTL's synthesized areas as derived in
+Deriving the outline: LOADER utilization 58%, SMEM 52%, a channel of at most
+12 um and a die 1.4 times as tall as wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Die
+     - 252.61 um wide, 353.43 um high (ratio 1.40), 89,281 um2
+   * - LOADER partition (each of four)
+     - 81.27 by 69.12 um
+   * - SMEM partition
+     - 153.85 by 351.54 um
+   * - Channel between the LOADER column and SMEM
+     - 11.96 um
+   * - Gaps between the LOADERs
+     - about 5 um, holding the pass-through bus's repeaters

@@ -1,0 +1,35 @@
+name,figure,value
+loader,bench_cycles_per_100_tiles,334.6
+loader,bench_latency_cycles,29
+loader,bench_peak_cycles_per_100_tiles,400
+loader,bench_window_end_ns,3946.9
+loader,bench_window_start_ns,1217.9
+loader,cell_area_um2,3554.46
+loader,core_area_um2,5456.13
+loader,die_area_um2,5617.38
+loader,excepted_endpoints,0
+loader,exceptions,4
+loader,hold_slack_ns,0.01062
+loader,period_ns,1.0667
+loader,power_mw,4.2614
+loader,setup_slack_ns,0.084268
+loader,synth_cells,15206
+loader,timed_endpoints,23766
+loader,wire_length_um,153557
+smem,bench_cycles_per_100_tiles,334.6
+smem,bench_latency_cycles,29
+smem,bench_peak_cycles_per_100_tiles,400
+smem,bench_window_end_ns,3946.9
+smem,bench_window_start_ns,1217.9
+smem,cell_area_um2,6134.04
+smem,core_area_um2,53538.4
+smem,die_area_um2,54083
+smem,excepted_endpoints,0
+smem,exceptions,4
+smem,hold_slack_ns,0.005844
+smem,period_ns,1.0667
+smem,power_mw,142.236
+smem,setup_slack_ns,0.097607
+smem,synth_cells,34087
+smem,timed_endpoints,30606
+smem,wire_length_um,834980
