@@ -99,3 +99,63 @@ The records next to this file give the causes and fixes.
      - not routed
      - not routed
      - 2,697 (own cells)
+   * - R3 (:doc:`r3_partition_signoff`)
+     - 29ba6a7
+     - loader
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +84.3
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 3,554
+   * - R3
+     - 29ba6a7
+     - smem
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +97.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 6,134
+   * - T1 (:doc:`t1_top_layout`), first attempt
+     - 9815928 (before the bus fix)
+     - glu
+     - detailed route, failed
+     - -233.2 (global routes)
+     - -938.8
+     - not reached
+     - 70 gcell edges
+     - 1,002 (router)
+     - 2,738 (own cells)
+   * - T1
+     - 9815928
+     - glu
+     - GDS
+     - +29.9 (router)
+     - 0
+     - +13.7 (FF, router)
+     - 0
+     - 0 (router)
+     - 2,837 (own cells)
+   * - T2
+     - dd52ac9
+     - glu
+     - whole sign-off run, failed
+     - +42.7
+     - 0
+     - +12.0 (FF)
+     - 0
+     - gds/cells (partitions empty)
+     - 2,837 (own cells)
+   * - T3
+     - 29ba6a7
+     - glu
+     - GDS, whole sign-off run
+     - +75.0
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 2,993 (own cells)

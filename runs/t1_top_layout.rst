@@ -94,3 +94,7 @@ alone is then at 8.16% against the target of under 8%, and the whole block at 4.
 with a hold margin of 10 ps in place of 15 ps cut the share to 6.6% but left +1.7 ps of hold at
 FF on the router's extraction, which flat timing would take below zero, so it was not kept. The
 miss stands in ``signoff/pending``.
+
+The whole sign-off run of the T3 layout gave SIGNOFF PASS (excerpt in ``runs/signoff/``): setup
++75.0 ps at SS, hold +13.4 ps at FF, static IR drop 1.45% (10.2 mV) with each partition at the
+power of its own run, clock skew 19.1 ps across the top's registers, DRC and LVS clean, 177.3 mW.

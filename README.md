@@ -7,12 +7,14 @@ memory, and sends each tensor core a 16-row tile as four 512-bit beats, row-majo
 four hardened LOADER partitions (`glu_loader`) and one SMEM partition (`glu_smem`, 16 SRAMs of
 256 x 128 bits).
 
-![Routed LOADER partition, 81 x 69 um, from `scripts/layout_picture.py` on the R1 layout](doc/layout_loader.png)
+![The top level, 252.61 x 353.43 um, from `make pictures` on the layout of commit 29ba6a7: the LOADER column on the west under the M7 pass-through bus, SMEM on the east](doc/layout_glu.png)
 
-The design is **not signed off**. Every level is placed at full size. The LOADER and SMEM partitions
-are routed with no router violations, and the LOADER has a GDS and a first whole sign-off run. The
-top's clock tree and routing, SMEM's and the top's whole runs, and the flat timing across the levels
-are the next work; each open check stands in `signoff/pending`.
+The design is **not signed off**. The whole runs of the sign-off command give SIGNOFF PASS at
+every level (loader and smem in run R3, glu in run T3, layouts of commit 29ba6a7), and the
+project's flat timing, clock, scan shift and target scripts pass but for one target: the top's
+own hold cells are 8.16% of its cell area, over the target of under 8% (the whole block is at
+4.17%). That miss stands in `signoff/pending`. The RTL is frozen at the RTL of commit bbcfdfa
+(see the specification's RTL freeze section), and coverage runs in CI.
 
 ## Targets and results
 
@@ -21,22 +23,23 @@ are the next work; each open check stands in `signoff/pending`.
 | Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, bbcfdfa |
 | Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, bbcfdfa |
 | Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, bbcfdfa |
-| Coverage, lines and branches | 90% | 100% at every level | aa2c850 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | loader 30/18, smem 29/20, glu 28/19 | aa2c850 |
-| Placed setup slack at SS (trial) | -53 ps | loader +108.3, smem +68.0, glu +19.9 ps | P1, 7b214d7 |
-| LOADER setup / hold, extracted, SS and FF | 0 ps | +84.3 ps / +10.6 ps (FF) | R1, whole sign-off run |
-| LOADER IR drop | 1.0% | 0.20% | R1 |
-| LOADER DRC / router violations | 0 | 0 / 0 | R1 |
-| LOADER clock skew / latency at SS | | 12.5 ps / 162 ps | R1 |
-| SMEM setup / hold on routed wires | 0 ps | +81.8 ps (SS) / +6.7 ps (FF), router estimate | R2, d8b2392 |
-| SLVT share of cells | 28% | loader 1.4%, smem 1.8% (routed), glu 4.1% (placed) | R1, R2, P1 |
-| Hold buffers | 8% of cell area | loader 4.4%, smem 1.6% (routed); top not measured | R1, R2 |
-| Tap arrivals / insertion / skew, flat | 20 / 595 / 100 ps | not measured: the top is not routed | |
-| Setup and hold flat across the levels | 0 ps | not run | |
-| Static IR drop, top and SMEM | 2.0% / 1.0% | not run | |
-| Placed cells | about 112,000 | 132,543 (synthesized 104,248) | P1, S1 |
+| Coverage, lines and branches | 90% | 100% at every level | R3 and T3 whole runs, 29ba6a7 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass at every level | R3 and T3 whole runs, 29ba6a7 |
+| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +84.3 / +10.6, smem +97.6 / +5.8, glu +75.0 / +13.4 ps | R3, T3, 29ba6a7 |
+| Setup / hold flat across the levels, extracted | 0 ps | +75.5 ps (SS) / +8.7 ps (FF), func; shift passes | `make flat-timing`, T3, 29ba6a7 |
+| Clock tap arrivals at SS | within 20 ps | 12.1 ps | `make clock-targets`, T3 |
+| Insertion delay at SS | 595 ps | 406.8 ps | `make clock-targets`, T3 |
+| Skew across the block at SS | 100 ps | 42.3 ps | `make clock-targets`, T3 |
+| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.20%, smem 0.31% | T3, R3 |
+| DRC and LVS | no error beyond a stock block's | pass at every level | R3, T3 |
+| Hold buffers | under 8% of cell area | loader 4.43%, smem 1.61%, **glu 8.16%** (whole block 4.17%) | `make targets`, T3 |
+| SLVT share of cells | at most 28% | loader 1.40%, smem 1.76%, glu 0.85% | `make targets`, T3 |
+| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 65.6% / 53.9% routed | `make targets`, R3 |
+| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, T3 |
+| Placed cells | about 112,000 | 145,808 routed (synthesized 104,248) | T3, S1 |
 
-Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit.
+Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
+the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/).
 
 ## Repository
 
@@ -49,7 +52,7 @@ Figures come from the runs in [runs/](runs/runs.rst), where each run names its c
 | `flow/` | the layout scripts, one a stage, and the per-level settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the sign-off configurations, the locked limits and the list of open items |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, clock targets, hold, SLVT and utilization targets, scan shift trace, pictures |
 | `model/` | the Murphi models of the request protocol and the pick pipeline |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -58,7 +61,8 @@ Figures come from the runs in [runs/](runs/runs.rst), where each run names its c
 The project needs the installed `signoff` command, which is its sign-off: only its `SIGNOFF PASS`
 counts. The synthesis, layout, simulation and equivalence tools and the steps that each runs are
 listed in [tools/README.rst](tools/README.rst). Open tools (OpenROAD, KLayout, Verilator) do the
-rest.
+rest. Sign-off's own checks are not repeated by the project; its scripts cover only what the
+command does not measure.
 
 ## Use
 
@@ -67,6 +71,9 @@ rest.
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
 | `make ci` | sign-off of lock, design, bench and mutants at every level, SMEM through placement, equivalence of its netlist, early sign-off at every level and the floorplan check |
 | `make place` | every level from synthesis through placement, in `build/` |
+| `make layouts` | every level to GDS with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
+| `make signoff` | `make layouts`, then the whole sign-off run of each level and the project's own checks with their selftests |
+| `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift` | the project's own checks of what the command does not measure, each with a `-selftest` target |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
