@@ -92,8 +92,9 @@ north strip needs a delay cell or two, and the worst flat hold path at FF is one
 and it also turned 347 port buffers into delay cells, which the target check counts too. The top
 alone is then at 8.16% against the target of under 8%, and the whole block at 4.17%. A trial
 with a hold margin of 10 ps in place of 15 ps cut the share to 6.6% but left +1.7 ps of hold at
-FF on the router's extraction, which flat timing would take below zero, so it was not kept. The
-miss stands in ``signoff/pending``.
+FF on the router's extraction, which flat timing would take below zero, so it was not kept. A
+second trial that left hold repair only the two largest delay cells (HB3xp67 and HB4xp67) came
+out at 8.55%, worse. The miss stands in ``signoff/pending``.
 
 The whole sign-off run of the T3 layout gave SIGNOFF PASS (excerpt in ``runs/signoff/``): setup
 +75.0 ps at SS, hold +13.4 ps at FF, static IR drop 1.45% (10.2 mV) with each partition at the
