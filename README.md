@@ -41,6 +41,17 @@ own hold cells are 8.16% of its cell area, over the target of under 8% (the whol
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
 the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/).
 
+Limits of these figures:
+
+- The SRAM model has typical timing views only, so paths into the SRAMs, their power and the IR
+  drop that depends on it are estimates.
+- Static IR drop feeds each net over all of its M9 straps, as the integration notes state; at a
+  partition, over its M6 pins.
+- The DRC deck ran on a sample of windows (188 of 936 at the top); ASAP7 has no LVS deck, so LVS
+  traces metal and vias to the cells' pins and extracts no device.
+- The scan shift simulation runs without delays; shift timing is covered by the shift mode of
+  the timing checks and of flat timing.
+
 ## Repository
 
 | Folder | Contents |
