@@ -13,7 +13,9 @@ The design is **not signed off**. The whole runs of the sign-off command give SI
 every level (loader and smem in run R3, glu in run T3, layouts of commit 29ba6a7), and the
 project's flat timing, clock, scan shift and target scripts pass but for one target: the top's
 own hold cells are 8.16% of its cell area, over the target of under 8% (the whole block is at
-4.17%). That miss stands in `signoff/pending`. The RTL is frozen at the RTL of commit bbcfdfa
+4.17%). That miss stands in `signoff/pending`. `make signoff` on a clean clone of commit 9790be2 rebuilt
+every level to GDS and gave SIGNOFF PASS at loader, smem and glu, and 10 of its 11 project steps
+passed; the failing step is the target check with that miss. The RTL is frozen at the RTL of commit bbcfdfa
 (see the specification's RTL freeze section), and coverage runs in CI.
 
 ## Targets and results
