@@ -89,3 +89,11 @@ max = 400
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# The outline that the starting utilizations give (58% LOADER, 52% SMEM, channel
+# at most 12 um, 1.4 times as tall as wide), from the synthesized areas of the
+# frozen RTL: 252.61 x 353.43 um.
+[[goal]]
+figure = "die_area_um2"
+min = 89100
+max = 89460

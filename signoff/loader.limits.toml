@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# The LOADER outline at 58% starting utilization, from the synthesized area of
+# the frozen RTL: 81.27 x 69.12 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5606
+max = 5629

@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# The SMEM outline at 52% starting utilization, from the synthesized area of
+# the frozen RTL and its 16 SRAMs: 153.85 x 351.54 um.
+[[goal]]
+figure = "die_area_um2"
+min = 53975
+max = 54191
