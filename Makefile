@@ -157,4 +157,5 @@ include ci.mk
 include signoff.mk
 include model/model.mk
 include scripts/scan_shift.mk
-
+include scripts/pictures.mk
+include flow/handoff.mk

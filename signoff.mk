@@ -10,7 +10,7 @@ SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets s
 # The top reads the partitions' final views, so they are built first.
 layouts:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-loader views-loader final-smem views-smem
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu views-glu
 
 # Build every level, then run each step, also after a failure, and count them
 # The partitions' whole runs go first, because the top's run needs their verdicts. Each writes
@@ -36,11 +36,3 @@ $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 # Project scripts for what the command does not judge, and their selftests
 $(addprefix signoff-,$(filter-out run-%,$(SIGNOFF_STEPS))): signoff-%:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $*
-
-# Layout pictures of the final GDS for the documents
-PICTURE_WIDTH ?= 900
-.PHONY: pictures
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds)
-	@for level in $(LEVELS); do \
-	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$$level/final/$$level.gds doc/layout_$$level.png $(PICTURE_WIDTH); \
-	done

@@ -22,9 +22,25 @@ open_stage 10_final
 read_spef $results/final/$level.spef
 read_built_constraints
 
+# Drop the writer's stamp from the first line
+# The committed views are compared with a rebuild, which a new writer version would fail on.
+proc drop_stamp {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set first [string first "\n" $text]
+    if {[string match {*generated-by:*} [string range $text 0 $first]]} {
+        set handle [open $path w]
+        puts -nonewline $handle [string range $text [expr {$first + 1}] end]
+        close $handle
+    }
+}
+
 # Write the abstract once, with pins and every layer in use blocked over the die
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+    drop_stamp $views/$::env(TOP).lef
 }
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
+drop_stamp $views/$::env(TOP)_$corner.lib
 puts "flow: wrote the $corner model of $::env(TOP)"

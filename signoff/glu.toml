@@ -81,3 +81,12 @@ reason = "the AHB-Lite slave has no wait states and answers OKAY to every transf
 what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size[0]", "ahb_size[1]", "ahb_size[2]", "ahb_trans[0]", "ahb_wdata[4]", "ahb_wdata[5]", "ahb_wdata[6]", "ahb_wdata[7]", "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave treats every transfer as a word access (HSIZE and HADDR[1:0] unused), tells NONSEQ from SEQ by nothing (HTRANS[0] unused), and its only writable register, CTRL, has four bits"
+
+# Committed views, equal to a rebuild
+[[rebuilt]]
+committed = "views/glu/glu.lef"
+built = "build/glu/views/glu.lef"
+
+[[rebuilt]]
+committed = "views/glu/glu_*.lib"
+built = "build/glu/views/glu_*.lib"

@@ -99,3 +99,12 @@ reason = "the row in request slot s is the first of its index at tile slot s or 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the LOADER has no reset synchronizer or clock mux for test mode to bypass; the pin keeps the partitions' test interface alike"
+
+# Committed views, equal to a rebuild
+[[rebuilt]]
+committed = "views/loader/glu_loader.lef"
+built = "build/loader/views/glu_loader.lef"
+
+[[rebuilt]]
+committed = "views/loader/glu_loader_*.lib"
+built = "build/loader/views/glu_loader_*.lib"

@@ -77,3 +77,12 @@ output_ns = [0.0, 3.0]
 what = "unread_input"
 names = ["test_mode"]
 reason = "SMEM has no reset synchronizer or clock mux for test mode to bypass; the pin keeps the partitions' test interface alike"
+
+# Committed views, equal to a rebuild
+[[rebuilt]]
+committed = "views/smem/glu_smem.lef"
+built = "build/smem/views/glu_smem.lef"
+
+[[rebuilt]]
+committed = "views/smem/glu_smem_*.lib"
+built = "build/smem/views/glu_smem_*.lib"

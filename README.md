@@ -7,7 +7,7 @@ memory, and sends each tensor core a 16-row tile as four 512-bit beats, row-majo
 four hardened LOADER partitions (`glu_loader`) and one SMEM partition (`glu_smem`, 16 SRAMs of
 256 x 128 bits).
 
-![The top level, 252.61 x 353.43 um, from `make pictures` on the layout of commit 29ba6a7: the LOADER column on the west under the M7 pass-through bus, SMEM on the east](doc/layout_glu.png)
+![The top level, 252.61 x 353.43 um, from `make pictures` on the final layout of commit 29ba6a7 (flow unchanged since): the four LOADERs stacked on the west between the north and south strips, SMEM with its 16 SRAMs on the east, the H-tree in the 12 um channel with its root clock gates and taps, and the pass-through repeaters in the LOADER gaps](doc/floorplan_glu.png)
 
 The design is **not signed off**. The whole runs of the sign-off command give SIGNOFF PASS at
 every level (loader and smem in run R3, glu in run T3, layouts of commit 29ba6a7), and the
