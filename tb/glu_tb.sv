@@ -19,6 +19,7 @@ module glu_tb;
   localparam int STYLE_WORKLOAD = 1;
   localparam int STYLE_PEAK = 2;
   localparam int STYLE_RANDOM = 3;
+  localparam int STYLE_ONE_ROW = 4;
 
   // Tensor-core credit behaviour
   localparam int CREDIT_PROMPT = 0;
@@ -33,6 +34,9 @@ module glu_tb;
 
   // Length of the random mix
   localparam int MIX_CYCLES = 6000;
+
+  // TILES is read back once bit 17 is set
+  localparam longint COUNT_TILES = 64'h2_0000 + 256;
 
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real WATCHDOG_NS = 60000.0;
@@ -212,6 +216,9 @@ module glu_tb;
   bit     fabric_reset_acted = 1'b0;
   bit [4:0] busy_seen = '0;
 
+  // Time limit of the run, raised by the long TILES count
+  real      watchdog_ns = WATCHDOG_NS;
+
   // Core checks are judged only after the first reset has acted
   longint judge_from = 6;
 
@@ -276,10 +283,11 @@ module glu_tb;
   end
 
   initial begin
-    #(WATCHDOG_NS);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     if (!finished) begin
       finished = 1'b1;
-      $display("ERROR [%0d] watchdog: %s did not finish within %0.0f ns", cycle, test_name, WATCHDOG_NS);
+      $display("ERROR [%0d] watchdog: %s did not finish within %0.0f ns", cycle, test_name, watchdog_ns);
       $display("BENCH FAIL");
       $finish;
     end
@@ -375,6 +383,7 @@ module glu_tb;
     case (style)
       STYLE_WORKLOAD: request.row = random_vector(12, traffic_low_row);
       STYLE_PEAK:     request.row = own_bank_vector(loader, traffic_low_row);
+      STYLE_ONE_ROW:  request.row = same_row_vector({8'(random_below(256)), 4'(4 * loader + random_below(4))});
       default:        request.row = random_vector(1 + random_below(16), traffic_low_row);
     endcase
     return request;
@@ -1532,6 +1541,34 @@ module glu_tb;
     fill_memory(0, 99);
     wait_not_busy(5'h1F, "after traffic");
     check_counters("after traffic");
+
+    // Skip the long count once the run has failed
+    if (errors == 0)
+      count_tiles();
+  endtask
+
+  // Run TILES past bit 17 with vectors of one row, which a LOADER takes every 9 cycles, and read it back
+  task automatic count_tiles();
+    longint next_note;
+    note($sformatf("TILES count to %0d", COUNT_TILES));
+    watchdog_ns = $realtime + real'(COUNT_TILES) * 3.0 * period_ns + 20000.0;
+    for (int n = 0; n < 4; n++) begin
+      credit_mode[n] = CREDIT_PROMPT;
+      traffic_style[n] = STYLE_ONE_ROW;
+    end
+    next_note = 32768;
+    while (tiles_since_reset < COUNT_TILES - 8) begin
+      wait_cycles(1024);
+      if (tiles_since_reset >= next_note) begin
+        note($sformatf("%0d tiles", tiles_since_reset));
+        next_note += 32768;
+      end
+    end
+    stop_traffic();
+    drain("TILES count");
+    if (tiles_since_reset < 64'h2_0000 || tiles_since_reset >= 64'h4_0000)
+      fail($sformatf("bench: %0d tiles leave bit 17 of TILES clear", tiles_since_reset));
+    check_counters("TILES past bit 17");
   endtask
 
   // A vector whose last row is held back by a fill stream leaves before the next vector's tile
