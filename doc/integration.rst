@@ -3,53 +3,239 @@ Integration notes
 =================
 
 The GLU is a hard block of 252.61 by 353.43 um with one instance per shader
-core. Its
-four LOADERs face the tensor cores on the west edge, the L1 and the texture unit
-connect on the north edge, and the register file, the AHB-Lite fabric, the
-clocks, the resets and scan connect on the south edge. The ports and registers
-are specified in :doc:`interface`, and the floorplan, clock tree and power grid
-in :doc:`plan`.
+core. Its four LOADERs face the tensor cores on the west edge, the L1 and the
+texture unit connect on the north edge, and the register file, the AHB-Lite
+fabric, the clocks, the resets and scan connect on the south edge. The ports and
+registers are specified in :doc:`interface`, and the floorplan, clock tree and
+power grid in :doc:`plan`.
 
-Ports and edges
-===============
+The figures below come from the layouts of commit 29ba6a7 and their whole
+sign-off runs, which gave SIGNOFF PASS at every level: run R3 for the LOADER and
+SMEM partitions and run T3 for the top (see the table of runs). Every table that
+rests on the top's layout carries T3 in its title and is replaced as a whole when
+the top is laid out again.
 
-.. list-table::
+Pins
+====
+
+Every port has a buffer in the GLU. The pins lie on the die edge, 0.024 by
+0.084 um on M4 and M5 and 0.032 by 0.07 um on M6 and M7. In a bus, bit 0 lies at
+the lower coordinate, even bits take the lower layer of the pair and odd bits
+the upper one, so neighbouring pins are about 0.1 um apart and each layer holds
+its pins at 0.192 um. The AHB-Lite pins alternate layers by position instead.
+Coordinates are in um from the die's lower left corner, y on the west edge and x
+on the north and south edges. The pitch is the usual distance between pins of
+one layer.
+
+.. list-table:: Pins of the top (T3)
    :header-rows: 1
-   :widths: 10 60 12 18
+   :widths: 8 40 10 18 12 12
 
    * - Edge
-     - Ports (N = 0 to 3)
+     - Ports (south to north, west to east)
+     - Layers
+     - Range (um)
+     - Pitch (um)
      - Pins
-     - Placement
    * - West
-     - ``idxN_valid``, ``idxN_transpose``, ``idxN_row[191:0]``,
-       ``idxN_ready``, ``tileN_valid``, ``tileN_beat[1:0]``,
-       ``tileN_data[511:0]``, ``tileN_credit``
-     - 4 x 711
-     - at LOADER N's band, north to south, on M4 and M6
+     - ``tile3_data``, ``tile3_beat``, ``tile3_valid``, ``tile3_credit``,
+       then ``idx3_row``, ``idx3_transpose``, ``idx3_valid``, ``idx3_ready``
+     - M4, M6
+     - y = 31.88 to 98.80
+     - 0.192
+     - 711
+   * - West
+     - the same for LOADER 2
+     - M4, M6
+     - y = 106.14 to 173.05
+     - 0.192
+     - 711
+   * - West
+     - the same for LOADER 1
+     - M4, M6
+     - y = 180.11 to 247.02
+     - 0.192
+     - 711
+   * - West
+     - the same for LOADER 0
+     - M4, M6
+     - y = 254.36 to 321.28
+     - 0.192
+     - 711
    * - North
-     - ``tex_in[543:0]``, then ``l1_valid``, ``l1_addr[9:0]``,
-       ``l1_data[511:0]``
-     - 1,067
-     - x = 1 to 97 um, shared by pin count, on M5 and M7
+     - ``tex_in[543:0]``
+     - M5, M7
+     - x = 1.07 to 50.00
+     - 0.192
+     - 544
+   * - North
+     - ``l1_data[511:0]``, ``l1_addr[9:0]``, ``l1_valid``
+     - M5, M7
+     - x = 50.12 to 97.16
+     - 0.192
+     - 523
    * - South
-     - ``tex_out[543:0]`` (x = 1 to 56 um), every ``ahb_*`` port,
-       ``ahb_reset_n``, ``hclk`` and ``rst_n`` (x = 57 to 91 um), ``clk``
-       (x = 92.26 um, M7), ``scan_en``, ``test_mode``, ``scan_in[22:0]``,
-       ``scan_out[22:0]`` (x = 93 to 97 um)
-     - 682
-     - on M5 and M7 except ``clk``
+     - ``tex_out[543:0]``
+     - M5, M7
+     - x = 1.07 to 56.27
+     - 0.192
+     - 544
+   * - South
+     - every ``ahb_*`` port and ``ahb_reset_n``, interleaved
+     - M5, M7
+     - x = 57.47 to 90.30
+     - 0.768
+     - 87
+   * - South
+     - ``hclk`` (M7), ``rst_n`` (M5), ``clk`` (M7)
+     - M5, M7
+     - x = 90.70, 91.07 and 92.24
+     -
+     - 3
+   * - South
+     - ``scan_en`` (M5), ``test_mode`` (M7)
+     - M5, M7
+     - x = 93.32 and 93.39
+     -
+     - 2
+   * - South
+     - ``scan_in[22:0]``
+     - M5, M7
+     - x = 93.47 to 95.24
+     - 0.144 (M5), 0.192 (M7)
+     - 23
+   * - South
+     - ``scan_out[22:0]``
+     - M5, M7
+     - x = 95.38 to 97.17
+     - 0.144 (M5), 0.192 (M7)
+     - 23
 
-Every port has a buffer in the GLU. Keep the texture unit and the register file
-on the north and south sides, because the pass-through bus has exactly two
-cycles and both its stations lie inside the GLU.
+In each LOADER band the 516 tile pins lie south of the 195 index pins. The top
+has 4,593 signal pins and its two supply pins (see Power).
+
+Partitions
+----------
+
+All five partitions are placed R0. The die coordinates of a partition pin are
+its origin below plus its own coordinates in the next table.
+
+.. list-table:: Partition origins (T3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - Origin x (um)
+     - Origin y (um)
+   * - ``u_loader0``
+     - 5.022
+     - 253.248
+   * - ``u_loader1``
+     - 5.022
+     - 179.136
+   * - ``u_loader2``
+     - 5.022
+     - 105.024
+   * - ``u_loader3``
+     - 5.022
+     - 30.912
+   * - ``u_smem``
+     - 98.226
+     - 1.152
+
+The LOADER is 81.27 by 69.12 um and SMEM 153.85 by 351.54 um. Every partition
+pin is on M4 or M6, and SMEM has all its pins on its west edge. Ranges are y in
+the partition's own coordinates.
+
+.. list-table:: Partition pins (R3)
+   :header-rows: 1
+   :widths: 12 8 44 16 12 8
+
+   * - Level
+     - Edge
+     - Pins (south to north)
+     - Range (um)
+     - Pitch (um)
+     - Pins
+   * - LOADER
+     - West
+     - ``tile_data``, ``tile_beat``, ``tile_valid``, ``tile_credit``
+     - 1.07 to 49.62
+     - 0.192
+     - 516
+   * - LOADER
+     - West
+     - ``idx_row``, ``idx_transpose``, ``idx_valid``, ``idx_ready``
+     - 49.74 to 68.03
+     - 0.192
+     - 195
+   * - LOADER
+     - East
+     - ``rsp_data``, ``rsp_mask``, ``rsp_buf``, ``rsp_valid``, ``crd``
+     - 1.16 to 32.46
+     - 0.432 to 0.448
+     - 147
+   * - LOADER
+     - East
+     - ``rst_n``, ``cfg_enable``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``clk`` (34.58, M6), ``scan_out``, ``busy``, ``stat_tile``
+     - 32.84 to 36.24
+     -
+     - 15
+   * - LOADER
+     - East
+     - ``req_buf``, ``req_mask``, ``req_index``, ``req_valid``
+     - 36.64 to 68.03
+     - 0.256 to 0.288
+     - 233
+   * - SMEM
+     - West
+     - ``rsp3_*`` and ``crd3``, then ``req3_*``
+     - 35.39 to 102.35
+     - 0.256 to 0.448
+     - 380
+   * - SMEM
+     - West
+     - ``rsp2_*`` and ``crd2``, then ``req2_*``
+     - 106.43 to 173.34
+     - 0.256 to 0.448
+     - 380
+   * - SMEM
+     - West
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``clk`` (175.76, M6),
+       ``scan_in``, ``scan_out``, ``busy``
+     - 174.20 to 177.47
+     -
+     - 13
+   * - SMEM
+     - West
+     - ``rsp1_*`` and ``crd1``, then ``req1_*``
+     - 177.71 to 244.62
+     - 0.256 to 0.448
+     - 380
+   * - SMEM
+     - West
+     - ``rsp0_*`` and ``crd0``, then ``req0_*``
+     - 248.65 to 280.08
+     - 0.144 to 0.192
+     - 380
+   * - SMEM
+     - West
+     - ``fill_data``, ``fill_addr``, ``fill_valid``
+     - 284.22 to 349.93
+     - 0.240 to 0.256
+     - 523
+
+SMEM's pins for LOADER 0 take only the lower half of its band, because the
+fill pins lie above them.
 
 Port budgets
 ============
 
-Budgets are taken from the mean arrival of the clock at the GLU's registers.
-Inputs are driven by BUFx4_ASAP7_75t_R and outputs drive 10 fF. The maximum
-delay is given, and the minimum delay is 0 ps for every port.
+Budgets count from the mean arrival of the clock at the GLU's port registers,
+which the constraints take from the layout at every corner. Inputs are driven by
+BUFx4_ASAP7_75t_R and outputs drive 10 fF. The maximum delay is given, and the
+minimum delay is 0 ps for every port.
 
 .. list-table::
    :header-rows: 1
@@ -97,74 +283,388 @@ The functional scan budgets are a quarter of each clock's period. ``rst_n`` is
 asynchronous, and its path to the reset synchronizer is bounded like the
 crossings, by a maximum delay of 1 ns with no hold requirement.
 
-Clock entry and taps
+The mean arrivals are those that sign-off measured (figures
+``clock_arrival_*``). They are the same in both modes. The partitions' arrivals
+count from their own ``clk`` pin and serve their pin budgets.
+
+.. list-table:: Mean clock arrival at the port registers (T3 for the top, R3 for the partitions)
+   :header-rows: 1
+   :widths: 22 16 12 12 12 26
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+     - Port registers, furthest from the mean at SS
+   * - top
+     - ``core_clk``
+     - 356.1 ps
+     - 276.4 ps
+     - 231.7 ps
+     - 1,616, 9.6 ps
+   * - top
+     - ``fab_clk``
+     - 78.7 ps
+     - 56.9 ps
+     - 45.6 ps
+     - 99, 1.5 ps
+   * - LOADER
+     - ``clk``
+     - 162.1 ps
+     - 118.2 ps
+     - 94.7 ps
+     - 1,135, 3.1 ps
+   * - SMEM
+     - ``clk``
+     - 198.4 ps
+     - 148.1 ps
+     - 120.7 ps
+     - 2,339, 16.2 ps
+
+For example, an ``idxN_row`` bit must reach its pin at most 420 ps after the
+clock edge reaches the GLU's port registers, which at SS is 356.1 + 420 =
+776.1 ps after the edge at ``clk``.
+
+Partition port budgets at the four placements
+=============================================
+
+The table of this section comes from ``make port-budgets``.
+
+Clock entry and tree
 ====================
 
 ``clk`` carries the core clock, the LPDDR5X data rate divided by eight, shared
 with the memory controllers' data path. The GLU has no divider, so drive ``clk``
-with that clock itself. It enters on the south edge below the channel
-(x = 92.26 um). Inside, an H-tree on M7 and M6 runs up the channel to a root at
-mid-height and ends at one tap for each LOADER and one for SMEM, and the top's
-own flops get taps of the same tree. The insertion delay is under 595 ps and is
-estimated at about 500 ps. Use the insertion delay from the GLU's timing views
-when you balance ``clk`` against the tensor cores, the L1 and the register file.
+with that clock itself. It enters on the south edge below the channel. A
+scripted H-tree runs up the channel to a root at mid-height and ends at one root
+clock gate for each partition, and the top's own flops get local trees from
+taps of the same tree. Places are the cells' origins in um.
 
-``hclk`` clocks only the AHB-Lite slave and its registers, in the south strip,
-and is asynchronous to ``clk``. Both clocks run at 100 MHz in scan shift.
+.. list-table:: Core clock tree (T3)
+   :header-rows: 1
+   :widths: 40 60
 
-Power connection
-================
+   * - Item
+     - Value
+   * - ``clk`` pin
+     - M7, x = 92.24 um on the south edge
+   * - entry buffer
+     - BUFx16f at (91.69, 7.42)
+   * - trunk
+     - up the channel at x = 92.26 um to the root at y = 176.66 um, then
+       74.11 um to each pair of LOADERs and 37.06 um to each tap
+   * - LOADER root clock gates (ICGx2)
+     - x = 87.94 um, y = 287.95 (LOADER 0), 213.71, 139.72 and 65.47 um,
+       beside each LOADER's ``clk`` pin
+   * - SMEM root clock gate (ICGx5)
+     - (96.50, 139.72), driving SMEM's ``clk`` pin at y = 176.91 um
+   * - tap arrivals at SS (``make clock-targets``)
+     - 147.3 to 159.4 ps, spread 12.1 ps (limit 20 ps)
+   * - register clock arrivals at SS (``make clock-targets``, 31,826 clock pins)
+     - 364.4 to 406.8 ps, skew 42.3 ps (limit 100 ps)
+   * - insertion delay at SS (``make clock-targets``)
+     - 406.8 ps, the latest register (limit 595 ps)
+   * - mean arrival at the top's port registers (sign-off)
+     - 356.1 ps at SS, 276.4 ps at TT, 231.7 ps at FF
+   * - clock slew at TT (sign-off)
+     - 31.5 ps at most (limit 60 ps)
 
-The GLU's grid runs on M7, M8 and M9 over the whole block. Its supply pins are
-its M9 straps of VDD and VSS, 1.6 um wide at a pitch of 21.6 um, which run north
-to south over the whole block. The static IR-drop figures of the GLU feed each
-net over all of its M9 pins, so the chip's grid must connect every M9 strap
-along its length. The top grid's share of the IR-drop limit is 2.0% and each
-partition's is 1.0%. Each SRAM is taken at 5 mW.
+Balance the chip's clock so that the registers that exchange data with the GLU
+see the edge when the GLU's port registers do, that is at the mean arrival of
+the table (356.1 ps after ``clk`` at SS). The port budgets hold only for that
+balance. The tap and register arrivals come from flat timing with the routed
+parasitics of every level, and the mean arrival from sign-off's own extraction
+of the top with the partitions' timing views.
+
+``hclk`` clocks only the AHB-Lite slave, its registers and the fabric side of
+the crossings, in the south strip, with a local tree. Its mean arrival at the
+port registers is 78.7 ps at SS (T3). It is asynchronous to ``clk``. Both clocks
+run at 100 MHz in scan shift.
+
+Power
+=====
+
+The top's grid covers the whole block on M7, M8 and M9, and lands on the
+partitions' M6 supply pins. Its supply pins are its M9 straps.
+
+.. list-table:: Supply pins and grid of the top (T3)
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Layer
+     - Net
+     - Straps
+   * - M9 (pins)
+     - VDD
+     - 12 vertical straps, 1.6 um wide, centres x = 7.74 to 245.34 um at
+       21.6 um, from y = 0.53 to 352.90 um
+   * - M9 (pins)
+     - VSS
+     - 12 vertical straps, 1.6 um wide, centres x = 4.54 to 242.14 um at
+       21.6 um, from y = 0.53 to 352.90 um
+   * - M8
+     - VDD, VSS
+     - horizontal straps across the die, 1.6 um wide, 10.8 um apart for each
+       net (32 of VDD, 33 of VSS)
+   * - M7
+     - VDD, VSS
+     - vertical straps, 0.544 um wide, 10.8 um apart for each net (24 of each)
+
+Each partition has its supply pins on M6, horizontal straps 0.288 um wide at a
+pitch of 5.4 um for each net (13 of each net on a LOADER, 65 on SMEM).
+
+The sign-off configuration of the top names no feed points, so the static IR-drop
+figures feed each net with an ideal supply over all 12 of its M9 straps along
+their whole length, and a partition over all of its M6 pins. Connect the chip's
+grid to every M9 strap along its length. Fewer feed points give a larger drop
+than the table shows. The power is that of the workload run at TT, with each
+partition at the power of its own run and 5 mW added for each SRAM. The SRAM
+model has typical views only, so the power and the drop are estimates.
+
+.. list-table:: Static IR drop (T3 for the top, R3 for the partitions)
+   :header-rows: 1
+   :widths: 16 16 24 24 20
+
+   * - Level
+     - Power
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - top
+     - 177.3 mW
+     - 1.45% (10.2 mV)
+     - 0.94% (6.56 mV)
+     - 2.0%
+   * - LOADER
+     - 4.26 mW
+     - 0.17% (1.19 mV)
+     - 0.20% (1.41 mV)
+     - 1.0%
+   * - SMEM
+     - 142.2 mW
+     - 0.29% (2.02 mV)
+     - 0.31% (2.20 mV)
+     - 1.0%
+
+The drops of the two levels add. The worst sum, 1.45% at the top and 0.31% in
+SMEM, is 1.77% against the limit of 3%.
 
 Resets
 ======
 
-* ``rst_n`` may be asserted at any time, must stay low for at least 8 core
-  cycles, and may be released at any time, because it is synchronized inside.
-* Reset the tensor cores and the L1 with ``rst_n``. After the release every
-  LOADER holds 8 beat credits, so a tensor core must not return credits for
-  beats it received before the reset. A LOADER ignores a credit in cycle 1
-  after the release and counts one in cycle 2, and it then sends one beat more
-  than the tensor core's 8 slots.
-* Assert and release ``ahb_reset_n`` on rising edges of ``hclk``. The AMBA 3
-  AHB-Lite Protocol Specification (chapter Clock and Reset) allows an
-  asynchronous assertion of HRESETn, but this slave samples its reset at each
-  ``hclk`` edge and has no synchronizer on it.
-* The two resets are independent, and either can be applied alone in
-  mid-traffic with the outcome given in :doc:`interface`.
-* Hold ``test_mode`` and ``scan_en`` low in functional mode.
+The two resets are independent, and either can be applied alone in mid-traffic
+with the outcome given in :doc:`interface`. Reset the tensor cores and the L1
+with ``rst_n``. Hold ``test_mode`` and ``scan_en`` low in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - How to drive it
+     - What it resets
+     - What software does after it
+   * - ``rst_n`` (core)
+     - Assert at any time and hold low for at least 8 ``clk`` cycles. Release
+       at any time, because it passes a two-flop synchronizer. The top's flops
+       capture normally from the second edge after the release is sampled, the
+       partitions from the third, and the root clock gates are held open up to
+       that third edge.
+     - Pending sets, staging, tile buffers, station valid bits, request and beat
+       credits, the core copy of CTRL (to 0), TILES and FILLS. The SRAM rows
+       are kept and the pass-through bus keeps passing.
+     - Nothing. CTRL keeps its value, and the next handshake round brings it
+       back to the core, after which the enabled LOADERs accept vectors.
+       TILES and FILLS count from 0. SYNCED can read 1 during that round, so
+       it does not show that the LOADERs are running again.
+   * - ``ahb_reset_n`` (fabric)
+     - Assert and release on rising edges of ``hclk``, and hold low for at
+       least one ``hclk`` cycle. It is timed as an AHB-Lite input and has no
+       synchronizer.
+     - CTRL (to 0), the fabric copy of the status and the AHB-Lite slave.
+       The core keeps running, receives CTRL = 0 through the handshake, and
+       each LOADER stops after the vectors it has accepted.
+     - Write CTRL with the enables you need, then read STATUS until SYNCED is
+       1. A transfer in the first ``hclk`` cycle after the release is taken.
+       STATUS, TILES and FILLS read 0 until the first status round completes,
+       then show the core's counts, which this reset does not change.
+
+The AMBA 3 AHB-Lite Protocol Specification (chapter Clock and Reset) allows an
+asynchronous assertion of HRESETn, but this slave samples its reset at each
+``hclk`` edge.
+
+CTRL reaches the core, and the status reaches the fabric, through request and
+acknowledge handshakes that run continuously. Each side sends from a holding
+register that its own reset does not change, and after a reset it waits before
+it reloads that register (6 ``hclk`` cycles for CTRL, 8 ``clk`` cycles for the
+status), so that the other side never captures a register that is changing.
+A CTRL write takes effect in the LOADERs at most 300 ns after the
+write, and STATUS, TILES and FILLS are at most 300 ns old.
+
+At the release of ``rst_n`` a fill in cycle 0 is ignored and one in cycle 1 is
+taken, and a pulse on ``tileN_credit`` in cycle 1 is ignored and one in cycle 2
+is counted. Every LOADER holds 8 beat credits after the release, so return
+credits only for beats received since the reset. Fills driven in the cycle in
+which ``rst_n`` falls and in the cycle before it are lost. :doc:`interface`
+gives each window exactly.
+
+Crossings
+=========
+
+Every port belongs to one clock, as the budget table shows, except ``rst_n``.
+The reset synchronizer and both handshakes lie in the south strip. Sign-off of
+the top (T3) found the crossings below in the functional mode and no other. It
+does not search the shift mode, in which only the chains shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 30 14
+
+   * - Crossing
+     - Clocks
+     - Scheme
+     - Count
+   * - ``rst_n`` into the reset synchronizer
+     - asynchronous to ``core_clk``
+     - two flops with asynchronous clear, bypassed by ``test_mode``
+     - 2
+   * - request and acknowledge of the CTRL and status handshakes
+     - ``fab_clk`` and ``core_clk``, both ways
+     - two-flop synchronizer
+     - 4
+   * - CTRL holding register (4 bits), status holding register (69 bits)
+     - ``fab_clk`` to ``core_clk``, ``core_clk`` to ``fab_clk``
+     - held while the request is pending, captured when the synchronized
+       request enables it
+     - 73
+   * - LOADER ``req_mask`` bits that no row slot can set
+     - none (tied low in the LOADER)
+     - static
+     - 112
+
+Paths between the two clocks are bounded by a maximum delay of 1 ns and have
+no hold requirement.
 
 Scan
 ====
 
-.. list-table::
+Both clock domains have full scan, and the chains stay inside their level. The
+lengths and inversions below were traced on the final netlists, and the scan
+shift simulation (``make scan-shift``) shifted 160,086 bits through the 23
+chains of the top with no mismatch (T3).
+
+.. list-table:: Scan chains (T3 for the top, R3 for the partitions)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 24 22 16 16 22
 
-   * - Chains
-     - Count
-     - Ports
-   * - LOADER N
-     - 4 each
-     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
-   * - SMEM
-     - 4
-     - ``scan_in[19:16]``, ``scan_out[19:16]``
-   * - top, core domain
-     - 2
-     - ``scan_in[21:20]``, ``scan_out[21:20]``
-   * - top, fabric domain
-     - 1
-     - ``scan_in[22]``, ``scan_out[22]``
+   * - ``scan_in`` / ``scan_out`` bit
+     - Level
+     - Clock
+     - Flops
+     - ``scan_out`` is
+   * - 4N and 4N+2
+     - LOADER N
+     - ``clk``
+     - 1,390
+     - ``scan_in``
+   * - 4N+1 and 4N+3
+     - LOADER N
+     - ``clk``
+     - 1,391
+     - inverted
+   * - 16
+     - SMEM
+     - ``clk``
+     - 1,562
+     - ``scan_in``
+   * - 17 to 19
+     - SMEM
+     - ``clk``
+     - 1,563
+     - inverted
+   * - 20
+     - top, core domain
+     - ``clk``
+     - 1,646
+     - ``scan_in``
+   * - 21
+     - top, core domain
+     - ``clk``
+     - 1,647
+     - inverted
+   * - 22
+     - top, fabric domain
+     - ``hclk``
+     - 103
+     - inverted
 
-Shift with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz. The
-fabric chain shifts on ``hclk`` and the others on ``clk``. With ``test_mode``
-high, ``rst_n`` reaches the flops directly, past the reset synchronizer, whose
-two flops are not on any chain. Every clock gate passes the clock while
-``scan_en`` is high.
+A full load takes 1,647 shift cycles. The kit's scan flops (SDFHx1 to SDFHx4)
+have only an inverted output, so every flop in a chain inverts, and a chain
+with an odd number of flops inverts as a whole. Some chains also pass through
+inverters, an even number on each (up to 770), which the trace counts. A flop
+therefore holds its bit of the ``scan_in`` stream inverted once for every flop
+and inverter ahead of it, and a pattern tool must take that polarity from the
+netlist.
+
+Shift with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz, and
+hold ``rst_n`` high. ``scan_en`` selects the scan input of every flop and opens
+every clock gate, the root gates included. ``test_mode`` passes ``rst_n``
+straight to the core reset, past the synchronizer, whose two flops are on no
+chain. The partitions do not use ``test_mode``. Only the functional and shift
+modes are constrained, so no capture cycle with ``test_mode`` high has been
+timed. The pass-through stations are on chains 20 and 21, so ``tex_out``
+carries scan data while ``scan_en`` is high.
+
+Texture pass-through
+====================
+
+``tex_out`` in cycle ``c`` equals ``tex_in`` in cycle ``c - 2``, through two
+stations inside the GLU. Keep the texture unit and the register file on the
+north and south sides, because no other stations fit into the two cycles. The
+stations have no reset and no enable and run on the ungated clock, so the bus
+passes during and across either reset.
+
+.. list-table:: Pass-through path of each bit (T3)
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Stage
+     - Cell
+     - Place
+   * - ``tex_in`` pin
+     -
+     - north edge, x = 1.07 to 50.00 um (input delay 375 ps)
+   * - station 1 (``tex_north_q``), cycle 1
+     - SDFHx1 to SDFHx3
+     - north strip, y = 348.0 to 352.4 um
+   * - driver
+     - BUFx12f
+     - north strip beside station 1, y = 337.2 to 347.8 um
+   * - repeater for the middle stretch
+     - BUFx8
+     - gap between LOADER 0 and LOADER 1, y = 246.8 to 253.3 um
+   * - repeater
+     - BUFx4f
+     - gap between LOADER 2 and LOADER 3, y = 99.4 to 105.6 um
+   * - station 2 (``tex_south_q``), cycle 2
+     - SDFHx1 to SDFHx4
+     - south strip, y = 1.9 to 7.0 um
+   * - ``tex_out`` pin
+     -
+     - south edge, x = 1.07 to 56.27 um (output delay 375 ps)
+
+From the driver to station 2 every bit is routed on M7 over the LOADER column,
+about 320 um, and the flow keeps repair off these nets. The worst slew of the
+top at SS, 0.247 ns against the limit of 0.32 ns, is at the input of a BUFx4f
+repeater of the bus (sign-off, T3).
+
+Routing over the block
+======================
+
+Route no chip signal over the GLU. The partitions use M1 to M6, the top routes
+its signals on M2 to M7 and crosses the partitions on M7 alone (the
+pass-through bus over the LOADER column), and M8 and M9 carry only the grid,
+over the whole outline. Sign-off of the top found no signal wire above M7 and
+no supply wire above M9 (T3). Connect the chip's power grid to the M9 straps as
+stated under Power.

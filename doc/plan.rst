@@ -994,12 +994,15 @@ Verification
 ============
 
 The specification and a transaction-level reference model come first. The
-self-checking testbench of ``glu`` is written from this specification by an
-engineer other than the RTL's author. It checks every beat against the model,
-checks that ``tex_out`` equals ``tex_in`` of two cycles before in every run,
-checks that no port accepts a transfer while the logic behind it is in reset,
-and tests each partition where it stands. Its runs are below, one simulation
-each, and all of them pass on the RTL.
+self-checking testbench of ``glu`` is derived from this specification and the
+interface alone. It drives and samples only the ports of ``glu``, reads no
+signal inside it and imports no package of the RTL, and its reference model
+computes every tile from the rules stated here (the row of each slot, the beat
+formats, the fill window and the effect of a core reset). It checks every beat
+against the model, checks that ``tex_out`` equals ``tex_in`` of two cycles
+before in every run, checks that no port accepts a transfer while the logic
+behind it is in reset, and tests each partition where it stands. Its runs are
+below, one simulation each, and all of them pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1051,7 +1054,8 @@ each, and all of them pass on the RTL.
      - every register and reset value, unmapped reads, writes to read-only
        addresses, every HSIZE, IDLE, BUSY, unselected and stalled transfers, a
        read right after a write, SYNCED, busy bits, TILES and FILLS against the
-       model
+       model, then vectors of one row on all four LOADERs until TILES has
+       passed 131,072 (bit 17 set), read back against the count
      -
    * - ``+test=order``
      - a fill stream that delays an older vector's last row so that a younger
@@ -1193,12 +1197,12 @@ the timing margin given in Tile buffers and tile order.
 RTL freeze
 ==========
 
-The RTL is frozen as it stands at commit bbcfdfa, which the first full layout
-pass of every level was built from and which no report, review or failing test
-has asked to change since. The freeze is declared on 2026-12-22. Coverage of
-lines and branches (100% at every level, with no exclusion) now runs in CI
-beside the bench and the mutants, and any later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL is frozen as it stands at commit bbcfdfa, from which the first full
+layout pass of every level was built. No report, design review entry or failing
+test has called for a change since. The freeze is declared on 2026-12-22.
+Coverage of lines and branches (100% at every level, with no exclusion) now
+runs in CI beside the bench and the mutants, and any later RTL change needs a
+reason from a report, a design review entry or a failing test.
 
 The outline follows from the frozen RTL's synthesized areas as derived in
 Deriving the outline: LOADER utilization 58%, SMEM 52%, a channel of at most
