@@ -42,3 +42,9 @@ xcheck_run = $(SIM) sim --timescale 1ns/1ps -f rtl/files.f tb/fakeram_256x128.sv
 # DEFINES name the level's top for the testbench, and the cell models run without their timing.
 scan_shift_run = $(SIM) sim --timescale 1ns/1ps $(addprefix +define+,$(1)) $(addprefix -v ,$(2)) -nospecify \
 	$(3) tb/glu_scan_tb.sv --top glu_scan_tb +expect=$(4) --threads $(THREADS) > $(5) 2>&1
+
+# Side-by-side run of glu and a mutated copy under the testbench: $(call pair_sim_run,MUTANT_FILES,PLUSARGS,LOG)
+# The copy's modules end in _mut, and tb/glu_pair_tb.sv binds it into glu.
+pair_sim_run = $(SIM) sim --timescale 1ns/1ps -f rtl/files.f -f $(1) tb/fakeram_256x128.sv \
+	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify \
+	tb/glu_ref_model.sv tb/glu_tb.sv tb/glu_pair_tb.sv --top glu_tb $(2) --threads $(THREADS) > $(3) 2>&1
