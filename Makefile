@@ -159,3 +159,4 @@ include model/model.mk
 include scripts/scan_shift.mk
 include scripts/pictures.mk
 include flow/handoff.mk
+include scripts/mutant_compare.mk
