@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/backend_util.tcl
-open_stage 9_route
+open_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "9_route"}]
 set final_dir $results/final
 file mkdir $final_dir
 

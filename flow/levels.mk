@@ -51,6 +51,9 @@ WIRE_RC_glu    := -h_resistance 0.0161 -h_capacitance 0.183 -v_resistance 0.0159
 # top frees their RVT versions for hold repair alone; the platform's *xp* pattern bars them.
 HOLD_CELLS_glu := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# Hold slack in ps that a path keeps when the top's surplus hold cells are trimmed after routing
+TRIM_HOLD_MARGIN_glu := 16
+
 # Scan chains: clock port and the scan port index of each of its chains
 SCAN_CHAINS_loader := clk:0,1,2,3
 SCAN_CHAINS_smem   := clk:0,1,2,3

@@ -50,3 +50,15 @@ targets-selftest:
 	fi
 	@grep -q '^FAIL inputs:' $(TARGETS_DIR)/selftest_missing/loader.log || { echo "selftest: no failure on the missing database"; exit 1; }
 	@echo "selftest: the targets fail on impossible limits and on a missing database, as they must"
+
+# Hold budget of the top's input registers at FF, by bit, and the top's hold cells by endpoint
+HOLD_TABLE_DIR ?= $(BUILD)/glu/hold_table
+
+.PHONY: hold-table
+hold-table:
+	@mkdir -p $(HOLD_TABLE_DIR)
+	@HOLD_TABLE_DIR=$(HOLD_TABLE_DIR) HOLD_TABLE_LIBS="$(CORNER_LIBS_ff) $(MACRO_LIBS_glu_ff) $(SRAM_LIB)" \
+	  HOLD_TABLE_DATABASE=$(BUILD)/glu/10_final.odb HOLD_TABLE_SPEF=$(BUILD)/glu/final/glu.spef \
+	  HOLD_TABLE_SDC=$(SDC_FUNC_glu) $(call pnr_run,scripts/hold_table.tcl,$(HOLD_TABLE_DIR)/hold_table.log) \
+	  || { tail -20 $(HOLD_TABLE_DIR)/hold_table.log; exit 1; }
+	@sed -n '/^Mean arrival/,$$p' $(HOLD_TABLE_DIR)/hold_table.log

@@ -18,7 +18,8 @@ PARTITION_GDS     = $(BUILD)/loader/final/loader.gds $(BUILD)/smem/final/smem.gd
 
 top_libs = $(foreach corner,$(TOP_CORNERS),$(MACRO_LIBS_glu_$(corner)))
 top_files = $(call stage_files,glu) $(FLOW_DIR)/top_clock.tcl $(top_libs)
-top_settings = $(call stage_settings,glu) $(TOP_CORNERS) $(VIEWS_loader) $(VIEWS_smem) $(call backend_settings,glu) $(HOLD_CELLS_glu)
+top_settings = $(call stage_settings,glu) $(TOP_CORNERS) $(VIEWS_loader) $(VIEWS_smem) $(call backend_settings,glu) $(HOLD_CELLS_glu) \
+	$(TRIM_HOLD_MARGIN_glu)
 
 # Run one stage of the top at the corners of TOP_CORNERS
 # $(call top_stage,SCRIPT,NAME)
@@ -27,7 +28,8 @@ define top_stage
 	@echo "flow: glu $(2)"
 	@start=$$(date +%s); \
 	$(call level_env,glu) $(call corner_env,glu,$(TOP_CORNERS)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_glu)" \
-	  HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
+	  HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" \
+	  TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN_glu) ROUTED_STAGE=9_trim $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
 	  || { tail -20 $(BUILD)/glu/logs/$(2).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/glu/logs/$(2).time
 endef
@@ -57,8 +59,15 @@ $(BUILD)/glu/9_route.stamp: $(BUILD)/glu/8_cts.odb FORCE
 $(BUILD)/glu/9_route.odb: $(BUILD)/glu/9_route.stamp
 	$(call top_stage,top_route.tcl,9_route)
 
+# Hold cells trimmed on the extracted routes
+$(BUILD)/glu/9_trim.stamp: $(BUILD)/glu/9_route.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/hold_trim.tcl $(top_files),$(top_settings))
+
+$(BUILD)/glu/9_trim.odb: $(BUILD)/glu/9_trim.stamp
+	$(call top_stage,hold_trim.tcl,9_trim)
+
 # Fill, final database, DEF, netlist and parasitics
-$(BUILD)/glu/10_final.stamp: $(BUILD)/glu/9_route.odb FORCE
+$(BUILD)/glu/10_final.stamp: $(BUILD)/glu/9_trim.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/finish.tcl $(top_files),$(top_settings))
 
 $(BUILD)/glu/10_final.odb $(BUILD)/glu/final/glu.def $(BUILD)/glu/final/glu.v $(BUILD)/glu/final/glu.spef &: $(BUILD)/glu/10_final.stamp

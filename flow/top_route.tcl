@@ -130,6 +130,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "flow: [llength $tree_nets] H-tree nets routed first"
 detailed_route -output_drc $reports/route_drc.rpt -first_nets $tree_nets -verbose 1
+
+# Route again from the wires left, while violations remain
+# The router stops after one round where the first pass leaves very many crossings, and a
+# further call goes on from its wires.
+set violations [drc_count $reports/route_drc.rpt]
+for {set call 1} {$call <= 3 && $violations > 0} {incr call} {
+    puts "flow: $violations routing violations, routing again"
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    set violations [drc_count $reports/route_drc.rpt]
+}
+if {$violations > 0} {
+    error "flow: $violations routing violations left, see $reports/route_drc.rpt"
+}
 check_wiring
 report_tree_wires $reports/htree_wires.rpt
 
