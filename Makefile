@@ -158,5 +158,7 @@ include signoff.mk
 include model/model.mk
 include scripts/scan_shift.mk
 include scripts/pictures.mk
+include scripts/port_budgets.mk
 include flow/handoff.mk
+include flow/drc_seeds.mk
 include scripts/mutant_compare.mk

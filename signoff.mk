@@ -1,8 +1,9 @@
 # Sign-off of every level
 
 SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets scan-shift \
-	flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest
+SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets scan-shift port-budgets \
+	mutant-compare flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest \
+	port-budgets-selftest mutant-compare-selftest
 
 .PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS))
 
