@@ -31,8 +31,10 @@ signoff: layouts
 	test $$failed -eq 0
 
 # Whole run of one level
+# SIGNOFF_FLAGS adds options such as --record
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Project scripts for what the command does not judge, and their selftests
 $(addprefix signoff-,$(filter-out run-%,$(SIGNOFF_STEPS))): signoff-%:
