@@ -329,7 +329,499 @@ clock edge reaches the GLU's port registers, which at SS is 356.1 + 420 =
 Partition port budgets at the four placements
 =============================================
 
-The table of this section comes from ``make port-budgets``.
+``make port-budgets`` measures, on the flat design of both levels with each instance's
+parasitics, how much of the period the top takes outside every partition pin at each of the
+four LOADER placements, and compares it with the partition's budget for that pin. At an input
+this is the arrival at the pin, and at an output the time that the top needs after it, both
+counted from the mean clock arrival at that instance's registers, at SS for setup and at FF for
+hold. The worst margin by pin group is below; a negative margin is a budget that does not hold.
+
+.. list-table:: Worst port budget margin by pin group, in ps (run B1, layouts of commit 1dab4a8)
+   :header-rows: 1
+
+   * - Side
+     - Group
+     - Instance
+     - Pins
+     - func setup SS
+     - func hold FF
+     - shift setup SS
+     - shift hold FF
+   * - LOADER
+     - index
+     - u_loader0
+     - 195
+     - -74.3
+     - 18.6
+     - 395.7
+     - 18.6
+   * - LOADER
+     - index
+     - u_loader1
+     - 195
+     - -74.4
+     - 19.9
+     - 395.6
+     - 19.9
+   * - LOADER
+     - index
+     - u_loader2
+     - 195
+     - -72.6
+     - 14.0
+     - 397.4
+     - 14.0
+   * - LOADER
+     - index
+     - u_loader3
+     - 195
+     - -75.3
+     - 15.3
+     - 394.7
+     - 15.3
+   * - LOADER
+     - tile
+     - u_loader0
+     - 516
+     - -136.3
+     - 14.5
+     - 333.7
+     - 14.5
+   * - LOADER
+     - tile
+     - u_loader1
+     - 516
+     - -113.7
+     - 7.6
+     - 356.3
+     - 7.6
+   * - LOADER
+     - tile
+     - u_loader2
+     - 516
+     - -138.3
+     - -1.9
+     - 331.7
+     - -1.9
+   * - LOADER
+     - tile
+     - u_loader3
+     - 516
+     - -146.4
+     - -0.7
+     - 323.6
+     - -0.7
+   * - LOADER
+     - request
+     - u_loader0
+     - 233
+     - -262.9
+     - -14.8
+     - 2437.2
+     - -14.8
+   * - LOADER
+     - request
+     - u_loader1
+     - 233
+     - -222.6
+     - -12.1
+     - 2477.4
+     - -12.1
+   * - LOADER
+     - request
+     - u_loader2
+     - 233
+     - -364.4
+     - -15.9
+     - 2335.6
+     - -15.9
+   * - LOADER
+     - request
+     - u_loader3
+     - 233
+     - -92.5
+     - -12.9
+     - 2607.5
+     - -12.9
+   * - LOADER
+     - credit
+     - u_loader0
+     - 1
+     - 138.9
+     - 74.9
+     - 2838.9
+     - 74.9
+   * - LOADER
+     - credit
+     - u_loader1
+     - 1
+     - 160.4
+     - 62.9
+     - 2860.4
+     - 62.9
+   * - LOADER
+     - credit
+     - u_loader2
+     - 1
+     - 172.5
+     - 59.3
+     - 2872.5
+     - 59.3
+   * - LOADER
+     - credit
+     - u_loader3
+     - 1
+     - 163.7
+     - 61.3
+     - 2863.7
+     - 61.3
+   * - LOADER
+     - return
+     - u_loader0
+     - 146
+     - 143.6
+     - 60.0
+     - 2843.6
+     - 60.0
+   * - LOADER
+     - return
+     - u_loader1
+     - 146
+     - 158.8
+     - 56.7
+     - 2858.8
+     - 56.7
+   * - LOADER
+     - return
+     - u_loader2
+     - 146
+     - 150.3
+     - 52.5
+     - 2850.3
+     - 52.5
+   * - LOADER
+     - return
+     - u_loader3
+     - 146
+     - 136.4
+     - 58.2
+     - 2836.4
+     - 58.2
+   * - LOADER
+     - cfg/status/reset
+     - u_loader0
+     - 4
+     - -2.8
+     - 16.2
+     - 2477.4
+     - 16.2
+   * - LOADER
+     - cfg/status/reset
+     - u_loader1
+     - 4
+     - 69.1
+     - -4.1
+     - 2526.2
+     - -4.1
+   * - LOADER
+     - cfg/status/reset
+     - u_loader2
+     - 4
+     - 62.4
+     - -0.2
+     - 2535.2
+     - -0.2
+   * - LOADER
+     - cfg/status/reset
+     - u_loader3
+     - 4
+     - 72.5
+     - 23.4
+     - 2522.5
+     - 23.4
+   * - LOADER
+     - scan
+     - u_loader0
+     - 10
+     - -298.3
+     - 154.8
+     - 18.4
+     - 154.8
+   * - LOADER
+     - scan
+     - u_loader1
+     - 10
+     - -166.2
+     - 116.3
+     - 150.5
+     - 116.3
+   * - LOADER
+     - scan
+     - u_loader2
+     - 10
+     - -77.4
+     - 61.5
+     - 239.3
+     - 61.5
+   * - LOADER
+     - scan
+     - u_loader3
+     - 10
+     - -13.6
+     - 28.2
+     - 303.1
+     - 28.2
+   * - SMEM
+     - request
+     - band 0
+     - 233
+     - 62.5
+     - 46.4
+     - 2762.5
+     - 46.4
+   * - SMEM
+     - request
+     - band 1
+     - 233
+     - 157.4
+     - 38.5
+     - 2857.4
+     - 38.5
+   * - SMEM
+     - request
+     - band 2
+     - 233
+     - 182.0
+     - 31.0
+     - 2882.0
+     - 31.0
+   * - SMEM
+     - request
+     - band 3
+     - 233
+     - 148.6
+     - 40.1
+     - 2848.6
+     - 40.1
+   * - SMEM
+     - credit
+     - band 0
+     - 1
+     - 203.9
+     - 0.6
+     - 2903.9
+     - 0.6
+   * - SMEM
+     - credit
+     - band 1
+     - 1
+     - 165.4
+     - 22.1
+     - 2865.4
+     - 22.1
+   * - SMEM
+     - credit
+     - band 2
+     - 1
+     - 196.3
+     - 8.1
+     - 2896.3
+     - 8.1
+   * - SMEM
+     - credit
+     - band 3
+     - 1
+     - 205.1
+     - 3.2
+     - 2905.1
+     - 3.2
+   * - SMEM
+     - return
+     - band 0
+     - 146
+     - -328.1
+     - -5.9
+     - 2371.8
+     - -5.9
+   * - SMEM
+     - return
+     - band 1
+     - 146
+     - -176.9
+     - -4.0
+     - 2523.1
+     - -4.0
+   * - SMEM
+     - return
+     - band 2
+     - 146
+     - -179.6
+     - 4.2
+     - 2520.4
+     - 4.2
+   * - SMEM
+     - return
+     - band 3
+     - 146
+     - -145.7
+     - -4.6
+     - 2554.3
+     - -4.6
+   * - SMEM
+     - fill
+     - u_smem
+     - 523
+     - -26.5
+     - 43.8
+     - 2673.5
+     - 43.8
+   * - SMEM
+     - cfg/status/reset
+     - u_smem
+     - 2
+     - 144.8
+     - 56.2
+     - 2678.7
+     - 56.2
+   * - SMEM
+     - scan
+     - u_smem
+     - 10
+     - -83.5
+     - 75.0
+     - 233.2
+     - 75.0
+
+.. list-table:: SMEM's request, credit and return pins against the LOADER bands, func at SS (run B1, layouts of commit 1dab4a8)
+   :header-rows: 1
+
+   * - Band
+     - Group
+     - Pins
+     - Largest offset (um)
+     - Longest top wire (um)
+     - Longest SMEM wire (um)
+     - Largest net delay (ps)
+     - Worst SMEM margin (ps)
+     - Worst LOADER margin (ps)
+   * - 0
+     - credit
+     - 1
+     - 23.81
+     - 9.9
+     - 20.7
+     - 2.5
+     - 203.9
+     - 138.9
+   * - 0
+     - request
+     - 233
+     - 40.04
+     - 44.9
+     - 15.3
+     - 6.4
+     - 62.5
+     - -262.9
+   * - 0
+     - return
+     - 146
+     - 23.62
+     - 22.7
+     - 184.9
+     - 54.2
+     - -328.1
+     - 143.6
+   * - 1
+     - credit
+     - 1
+     - 1.39
+     - 1.4
+     - 39.4
+     - 3.9
+     - 165.4
+     - 160.4
+   * - 1
+     - request
+     - 233
+     - 1.44
+     - 11.0
+     - 16.9
+     - 1.4
+     - 157.4
+     - -222.6
+   * - 1
+     - return
+     - 146
+     - 1.49
+     - 9.5
+     - 114.6
+     - 21.9
+     - -176.9
+     - 158.8
+   * - 2
+     - credit
+     - 1
+     - 1.44
+     - 7.8
+     - 11.7
+     - 0.9
+     - 196.3
+     - 172.5
+   * - 2
+     - request
+     - 233
+     - 1.49
+     - 10.1
+     - 13.1
+     - 1.4
+     - 182.0
+     - -364.4
+   * - 2
+     - return
+     - 146
+     - 1.47
+     - 9.9
+     - 59.1
+     - 7.1
+     - -179.6
+     - 150.3
+   * - 3
+     - credit
+     - 1
+     - 4.51
+     - 8.5
+     - 17.1
+     - 1.7
+     - 205.1
+     - 163.7
+   * - 3
+     - request
+     - 233
+     - 4.61
+     - 13.9
+     - 15.2
+     - 2.1
+     - 148.6
+     - -92.5
+   * - 3
+     - return
+     - 146
+     - 4.56
+     - 13.4
+     - 122.4
+     - 23.6
+     - -145.7
+     - 136.4
+
+The budgets of the data bits at the stations hold at every placement with 60 to 180 ps to
+spare, and SMEM's bands, which lie up to 4.6 um off the LOADER bands at bands 1 to 3, cost
+1 to 2 ps of wire there. Band 0 lies below the fill pins and up to 40 um off its LOADER, and
+has the least margin of the four. The budgets that do not hold are listed as an open item:
+the valid bits of the request and return stations, which load their data registers through an
+enable tree, the tile and index pins, whose port buffers and repeaters take more than the
+30 ps allowed, the scan pins in the func mode, SMEM's fill pins by 27 ps and one
+``cfg_enable``. Output hold misses by up to 16 ps when the top's clock spread at the partition
+pin is charged. Flat timing of both levels passes at SS and FF in both modes.
 
 Clock entry and tree
 ====================

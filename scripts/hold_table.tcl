@@ -27,10 +27,10 @@ proc is_port_buffer {cell} {
     return [string match input* [get_full_name $cell]]
 }
 
-# Split a path's data delay into the port's drive, wires, the port buffer, other buffers and repair
+# Split a path's data delay into wires, the port buffer, other buffers and repair
 proc split_path {path_end} {
     set points [$path_end points]
-    set parts [dict create drive 0.0 wire 0.0 port_buffer 0.0 buffers 0.0 repair 0.0]
+    set parts [dict create wire 0.0 port_buffer 0.0 buffers 0.0 repair 0.0]
     set repair_cells {}
     set first [lindex $points 0]
     set previous_pin [$first pin]
@@ -62,10 +62,11 @@ proc split_path {path_end} {
 
 # Table of every north-strip register that an input port feeds
 set handle [open $out_dir/inputs.txt w]
-set header [format "%-26s %-12s %8s %8s %8s %7s %6s %7s %6s %6s %7s %7s %7s %7s %-s" \
-    register port launch capture cap_mid to_mean crpr hold drive wire port_buf buffers repair slack repair_cells]
-puts $handle "# Hold at FF of the top's input registers, from [file tail $::env(HOLD_TABLE_DATABASE)]; times in ps"
-puts $handle "# launch: reference pin's early arrival; capture: register's late arrival; cap_mid: its mean of early and late"
+set header [format "%-26s %-12s %8s %8s %8s %7s %6s %7s %6s %7s %7s %7s %7s %-s" \
+    register port port_at capture cap_mid to_mean crpr hold wire port_buf buffers repair slack repair_cells]
+puts $handle "# Written by make hold-table. Hold at FF of the top's input registers, from $::env(HOLD_TABLE_DATABASE); times in ps"
+puts $handle "# port_at: arrival at the port, the reference register's early clock arrival and the driving cell's delay"
+puts $handle "# capture: the register's late clock arrival; cap_mid: the mean of its early and late arrival; to_mean: cap_mid less the mean"
 puts $handle $header
 set registers [get_cells -quiet {tex_north_q* fill_data_q* fill_addr_q* fill_valid_q*}]
 set totals [dict create]
@@ -88,17 +89,16 @@ foreach register $registers {
     set early [get_property $clock_pin arrival_min_rise]
     set late [get_property $clock_pin arrival_max_rise]
     set capture [$path_end target_clk_arrival]
-    set launch [expr {$port_arrival - [dict get $parts drive]}]
-    set row [list [get_full_name $register] $start $launch [sta::time_sta_ui $capture] [expr {($early + $late) / 2.0}] \
+    set row [list [get_full_name $register] $start $port_arrival [sta::time_sta_ui $capture] [expr {($early + $late) / 2.0}] \
         [expr {($early + $late) / 2.0 - $mean}] [sta::time_sta_ui [$path_end check_crpr]] [sta::time_sta_ui [$path_end margin]] \
-        [dict get $parts drive] [dict get $parts wire] [dict get $parts port_buffer] [dict get $parts buffers] \
+        [dict get $parts wire] [dict get $parts port_buffer] [dict get $parts buffers] \
         [dict get $parts repair] [sta::time_sta_ui [$path_end slack]]]
-    puts $handle [format "%-26s %-12s %8.2f %8.2f %8.2f %7.2f %6.2f %7.2f %6.2f %6.2f %7.2f %7.2f %7.2f %7.2f %s" \
+    puts $handle [format "%-26s %-12s %8.2f %8.2f %8.2f %7.2f %6.2f %7.2f %6.2f %7.2f %7.2f %7.2f %7.2f %s" \
         {*}$row [join $repair_cells ,]]
     regsub {\[.*} $start {} group
-    foreach {key value} [list count 1 launch $launch capture [lindex $row 3] to_mean [lindex $row 5] hold [lindex $row 7] \
-            wire [lindex $row 9] port_buffer [lindex $row 10] buffers [lindex $row 11] repair [lindex $row 12] \
-            cells [llength $repair_cells] slack [lindex $row 13]] {
+    foreach {key value} [list count 1 port_at $port_arrival capture [lindex $row 3] to_mean [lindex $row 5] hold [lindex $row 7] \
+            wire [lindex $row 8] port_buffer [lindex $row 9] buffers [lindex $row 10] repair [lindex $row 11] \
+            cells [llength $repair_cells] slack [lindex $row 12]] {
         dict set totals $group $key [expr {[dict exists $totals $group $key] ? [dict get $totals $group $key] + $value : $value}]
     }
     incr rows
@@ -111,11 +111,11 @@ if {$rows == 0} {
 puts "Input registers: $rows, table in $out_dir/inputs.txt"
 
 # Means by port group
-puts [format "%-10s %6s %8s %8s %7s %7s %6s %7s %7s %7s %6s %7s" group bits launch capture to_mean hold wire port_buf buffers repair cells slack]
+puts [format "%-10s %6s %8s %8s %7s %7s %6s %7s %7s %7s %6s %7s" group bits port_at capture to_mean hold wire port_buf buffers repair cells slack]
 dict for {group sums} $totals {
     set count [dict get $sums count]
     set means {}
-    foreach key {launch capture to_mean hold wire port_buffer buffers repair cells slack} {
+    foreach key {port_at capture to_mean hold wire port_buffer buffers repair cells slack} {
         lappend means [expr {[dict get $sums $key] / double($count)}]
     }
     puts [format "%-10s %6d %8.2f %8.2f %7.2f %7.2f %6.2f %7.2f %7.2f %7.2f %6.2f %7.2f" $group $count {*}$means]
