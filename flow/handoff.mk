@@ -109,3 +109,13 @@ handoff-commit-views: $(foreach file,$(COMMITTED_FILES),$(call handoff_field,$(f
 	  cp $(call handoff_field,$(file),2) $(COMMITTED_VIEWS)/$(call handoff_field,$(file),1);)
 	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS) --output $(COMMITTED_VIEWS)/MANIFEST --ignore $(COMMITTED_VIEWS) \
 	  $(foreach file,$(COMMITTED_FILES),'$(call handoff_manifest_entry,$(file))')
+
+# Excerpts of the flat timing and H-tree reports for the run records
+EXCERPT_DIR ?= runs/handoff
+
+.PHONY: excerpts
+excerpts: $(HTREE_REPORT)
+	@mkdir -p $(EXCERPT_DIR)
+	@test -f $(FLAT_DIR)/func_ss_setup.rpt || { echo "excerpts: run make flat-timing first"; exit 1; }
+	$(PYTHON) scripts/flat_excerpts.py $(FLAT_DIR) $(EXCERPT_DIR)
+	$(PYTHON) scripts/htree_excerpt.py $(HTREE_REPORT) $(EXCERPT_DIR)/htree_summary.txt
