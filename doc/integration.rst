@@ -9,11 +9,13 @@ fabric, the clocks, the resets and scan connect on the south edge. The ports and
 registers are specified in :doc:`interface`, and the floorplan, clock tree and
 power grid in :doc:`plan`.
 
-The figures below come from the layouts of commit 29ba6a7 and their whole
-sign-off runs, which gave SIGNOFF PASS at every level: run R3 for the LOADER and
-SMEM partitions and run T3 for the top (see the table of runs). Every table that
-rests on the top's layout carries T3 in its title and is replaced as a whole when
-the top is laid out again.
+The figures below come from the final layouts and their whole sign-off runs,
+which gave SIGNOFF PASS at every level: the LOADER and SMEM partitions of run R3
+(commit 29ba6a7; their flow has not changed since) and the top of run T4 (commit
+1dab4a8), signed off again from a clean clone in run R4 (see the table of runs).
+T4 differs from the top of run T3 only in the hold cells that it trims after
+routing, so its pins, clock tree, grid, scan chains and pass-through bus are those
+of T3. Every table that rests on the top's layout names its run in its title.
 
 Pins
 ====
@@ -27,7 +29,7 @@ Coordinates are in um from the die's lower left corner, y on the west edge and x
 on the north and south edges. The pitch is the usual distance between pins of
 one layer.
 
-.. list-table:: Pins of the top (T3)
+.. list-table:: Pins of the top (T4)
    :header-rows: 1
    :widths: 8 40 10 18 12 12
 
@@ -120,7 +122,7 @@ Partitions
 All five partitions are placed R0. The die coordinates of a partition pin are
 its origin below plus its own coordinates in the next table.
 
-.. list-table:: Partition origins (T3)
+.. list-table:: Partition origins (T4)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -287,7 +289,7 @@ The mean arrivals are those that sign-off measured (figures
 ``clock_arrival_*``). They are the same in both modes. The partitions' arrivals
 count from their own ``clk`` pin and serve their pin budgets.
 
-.. list-table:: Mean clock arrival at the port registers (T3 for the top, R3 for the partitions)
+.. list-table:: Mean clock arrival at the port registers (T4 for the top, R3 for the partitions)
    :header-rows: 1
    :widths: 22 16 12 12 12 26
 
@@ -833,7 +835,7 @@ scripted H-tree runs up the channel to a root at mid-height and ends at one root
 clock gate for each partition, and the top's own flops get local trees from
 taps of the same tree. Places are the cells' origins in um.
 
-.. list-table:: Core clock tree (T3)
+.. list-table:: Core clock tree (T4)
    :header-rows: 1
    :widths: 40 60
 
@@ -871,7 +873,7 @@ of the top with the partitions' timing views.
 
 ``hclk`` clocks only the AHB-Lite slave, its registers and the fabric side of
 the crossings, in the south strip, with a local tree. Its mean arrival at the
-port registers is 78.7 ps at SS (T3). It is asynchronous to ``clk``. Both clocks
+port registers is 78.7 ps at SS (T4). It is asynchronous to ``clk``. Both clocks
 run at 100 MHz in scan shift.
 
 Power
@@ -880,7 +882,7 @@ Power
 The top's grid covers the whole block on M7, M8 and M9, and lands on the
 partitions' M6 supply pins. Its supply pins are its M9 straps.
 
-.. list-table:: Supply pins and grid of the top (T3)
+.. list-table:: Supply pins and grid of the top (T4)
    :header-rows: 1
    :widths: 22 18 60
 
@@ -914,7 +916,7 @@ than the table shows. The power is that of the workload run at TT, with each
 partition at the power of its own run and 5 mW added for each SRAM. The SRAM
 model has typical views only, so the power and the drop are estimates.
 
-.. list-table:: Static IR drop (T3 for the top, R3 for the partitions)
+.. list-table:: Static IR drop (T4 for the top, R3 for the partitions)
    :header-rows: 1
    :widths: 16 16 24 24 20
 
@@ -1006,7 +1008,7 @@ Crossings
 
 Every port belongs to one clock, as the budget table shows, except ``rst_n``.
 The reset synchronizer and both handshakes lie in the south strip. Sign-off of
-the top (T3) found the crossings below in the functional mode and no other. It
+the top (T4) found the crossings below in the functional mode and no other. It
 does not search the shift mode, in which only the chains shift.
 
 .. list-table::
@@ -1044,9 +1046,9 @@ Scan
 Both clock domains have full scan, and the chains stay inside their level. The
 lengths and inversions below were traced on the final netlists, and the scan
 shift simulation (``make scan-shift``) shifted 160,086 bits through the 23
-chains of the top with no mismatch (T3).
+chains of the top with no mismatch (T4).
 
-.. list-table:: Scan chains (T3 for the top, R3 for the partitions)
+.. list-table:: Scan chains (T4 for the top, R3 for the partitions)
    :header-rows: 1
    :widths: 24 22 16 16 22
 
@@ -1117,7 +1119,7 @@ north and south sides, because no other stations fit into the two cycles. The
 stations have no reset and no enable and run on the ungated clock, so the bus
 passes during and across either reset.
 
-.. list-table:: Pass-through path of each bit (T3)
+.. list-table:: Pass-through path of each bit (T4)
    :header-rows: 1
    :widths: 28 22 50
 
@@ -1149,7 +1151,7 @@ passes during and across either reset.
 From the driver to station 2 every bit is routed on M7 over the LOADER column,
 about 320 um, and the flow keeps repair off these nets. The worst slew of the
 top at SS, 0.247 ns against the limit of 0.32 ns, is at the input of a BUFx4f
-repeater of the bus (sign-off, T3).
+repeater of the bus (sign-off, R4).
 
 Routing over the block
 ======================
@@ -1158,5 +1160,5 @@ Route no chip signal over the GLU. The partitions use M1 to M6, the top routes
 its signals on M2 to M7 and crosses the partitions on M7 alone (the
 pass-through bus over the LOADER column), and M8 and M9 carry only the grid,
 over the whole outline. Sign-off of the top found no signal wire above M7 and
-no supply wire above M9 (T3). Connect the chip's power grid to the M9 straps as
+no supply wire above M9 (T4). Connect the chip's power grid to the M9 straps as
 stated under Power.

@@ -159,3 +159,113 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - 2,993 (own cells)
+   * - H1 (:doc:`t4_top_hold`)
+     - 1dab4a8, settings changed
+     - glu (partitions repaired again after routing)
+     - GDS, not kept
+     - +39.3 (router)
+     - 0
+     - +13.9 (FF, router)
+     - 0
+     - 0 (router)
+     - 3,027 (own cells)
+   * - H2
+     - 1dab4a8, settings changed
+     - glu
+     - GDS, not kept
+     - +44.1 (router)
+     - 0
+     - +14.6 (FF, router)
+     - 0
+     - 0 (router)
+     - not kept
+   * - H3
+     - 1dab4a8, settings changed
+     - glu
+     - GDS, not kept
+     - +53.5 (router)
+     - 0
+     - +10.3 (FF, router)
+     - 0
+     - 0 (router)
+     - not kept
+   * - H4
+     - 1dab4a8, settings changed
+     - glu
+     - GDS, not kept
+     - +40.5 (router)
+     - 0
+     - +8.0 (FF, router)
+     - 0
+     - 0 (router)
+     - not kept
+   * - H5
+     - 1dab4a8, settings changed
+     - glu
+     - detailed route, failed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 451 (router)
+     - not kept
+   * - H6
+     - 1dab4a8, settings changed
+     - glu
+     - GDS, not kept
+     - +41.0 (router)
+     - 0
+     - +14.3 (FF, router)
+     - 0
+     - 0 (router)
+     - not kept
+   * - T4 (:doc:`t4_top_hold`)
+     - 1dab4a8
+     - glu
+     - GDS, hold cells trimmed
+     - +74.9 (router)
+     - 0
+     - +13.8 (FF, router)
+     - 0
+     - 0 (router)
+     - 2,928 (own cells)
+   * - B2 (:doc:`b1_port_budgets`)
+     - 5c6c6c3, budgets changed
+     - loader, smem, glu
+     - detailed route of the top, failed
+     - +30.9 (loader)
+     - 0
+     - -5.1 (loader, FF)
+     - 0
+     - top not routed
+     - not kept
+   * - R4 (:doc:`r4_release`)
+     - d702279
+     - loader
+     - clean-clone make signoff, SIGNOFF PASS
+     - +84.3
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 3,554
+   * - R4
+     - d702279
+     - smem
+     - clean-clone make signoff, SIGNOFF PASS
+     - +97.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 6,134
+   * - R4
+     - d702279
+     - glu
+     - clean-clone make signoff, SIGNOFF PASS
+     - +75.1
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 2,928 (own cells)
