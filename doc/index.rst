@@ -12,3 +12,4 @@ tensor cores of one shader core as 16-row tiles.
    interface
    integration
    design_review
+   release

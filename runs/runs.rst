@@ -269,3 +269,23 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - 2,928 (own cells)
+   * - D1 (:doc:`d1_drc_seeds`)
+     - 5c6c6c3
+     - loader, smem, glu
+     - drc check, four further seeds a level (eight in SMEM)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 beyond the stock rules
+     - n/a
+   * - B1 (:doc:`b1_port_budgets`)
+     - 5c6c6c3
+     - loader, smem
+     - port budget check on the final layouts, failed
+     - -364.4 (budget margin)
+     - n/a
+     - -15.9 (budget margin, FF)
+     - n/a
+     - n/a
+     - n/a

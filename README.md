@@ -7,41 +7,44 @@ memory, and sends each tensor core a 16-row tile as four 512-bit beats, row-majo
 four hardened LOADER partitions (`glu_loader`) and one SMEM partition (`glu_smem`, 16 SRAMs of
 256 x 128 bits).
 
-![The top level, 252.61 x 353.43 um, from `make pictures` on the final layout of commit 29ba6a7 (flow unchanged since): the four LOADERs stacked on the west between the north and south strips, SMEM with its 16 SRAMs on the east, the H-tree in the 12 um channel with its root clock gates and taps, and the pass-through repeaters in the LOADER gaps](doc/floorplan_glu.png)
+![The top level, 252.61 x 353.43 um, from `make pictures` on the final layout of run T4 (commit 1dab4a8): the four LOADERs stacked on the west between the north and south strips, SMEM with its 16 SRAMs on the east, the H-tree in the 12 um channel with its root clock gates and taps, and the pass-through repeaters in the LOADER gaps](doc/floorplan_glu.png)
 
-The design is **not signed off**. The whole runs of the sign-off command give SIGNOFF PASS at
-every level (loader and smem in run R3, glu in run T3, layouts of commit 29ba6a7), and the
-project's flat timing, clock, scan shift and target scripts pass but for one target: the top's
-own hold cells are 8.16% of its cell area, over the target of under 8% (the whole block is at
-4.17%). That miss stands in `signoff/pending`. `make signoff` on a clean clone of commit 9790be2 rebuilt
-every level to GDS and gave SIGNOFF PASS at loader, smem and glu, and 10 of its 11 project steps
-passed; the failing step is the target check with that miss. The RTL is frozen at the RTL of commit bbcfdfa
-(see the specification's RTL freeze section), and coverage runs in CI.
+This is release 1.0 ([doc/release.rst](doc/release.rst)). The design is **not signed off**:
+`make signoff` on a clean clone of commit d702279 rebuilt every level to GDS in 89 minutes,
+gave SIGNOFF PASS in the whole runs of loader, smem and glu (run R4), and passed 14 of its 15
+steps (the three whole runs, six project checks and six selftests). The failing step is the partition port budget check, which stands as an
+open item in `signoff/pending`: some partition budgets do not hold at the four LOADER placements
+(run B1), although flat timing across both levels passes. The RTL is frozen at
+the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, bbcfdfa |
-| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, bbcfdfa |
-| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, bbcfdfa |
-| Coverage, lines and branches | 90% | 100% at every level | R3 and T3 whole runs, 29ba6a7 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass at every level | R3 and T3 whole runs, 29ba6a7 |
-| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +84.3 / +10.6, smem +97.6 / +5.8, glu +75.0 / +13.4 ps | R3, T3, 29ba6a7 |
-| Setup / hold flat across the levels, extracted | 0 ps | +75.5 ps (SS) / +8.7 ps (FF), func; shift passes | `make flat-timing`, T3, 29ba6a7 |
-| Clock tap arrivals at SS | within 20 ps | 12.1 ps | `make clock-targets`, T3 |
-| Insertion delay at SS | 595 ps | 406.8 ps | `make clock-targets`, T3 |
-| Skew across the block at SS | 100 ps | 42.3 ps | `make clock-targets`, T3 |
-| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.20%, smem 0.31% | T3, R3 |
-| DRC and LVS | no error beyond a stock block's | pass at every level | R3, T3 |
-| Hold buffers | under 8% of cell area | loader 4.43%, smem 1.61%, **glu 8.16%** (whole block 4.17%) | `make targets`, T3 |
-| SLVT share of cells | at most 28% | loader 1.40%, smem 1.76%, glu 0.85% | `make targets`, T3 |
-| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 65.6% / 53.9% routed | `make targets`, R3 |
-| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, T3 |
-| Placed cells | about 112,000 | 145,808 routed (synthesized 104,248) | T3, S1 |
+| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R4, d702279 |
+| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R4 |
+| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R4 |
+| Coverage, lines and branches | 90% | 100% at every level | R4 whole runs |
+| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R4 whole runs |
+| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +84.3 / +10.6, smem +97.6 / +5.8, glu +75.1 / +13.4 ps | R4 |
+| Setup / hold flat across the levels, extracted | 0 ps | +75.5 ps (SS) / +9.6 ps (FF), func; shift passes | `make flat-timing`, T4, 1dab4a8 |
+| Clock tap arrivals at SS | within 20 ps | 12.1 ps | `make clock-targets`, T4 |
+| Insertion delay at SS | 595 ps | 406.8 ps | `make clock-targets`, T4 |
+| Skew across the block at SS | 100 ps | 42.4 ps | `make clock-targets`, T4 |
+| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.20%, smem 0.31% | R4 |
+| DRC and LVS | no error beyond a stock block's | pass at every level | R4 |
+| DRC windows, union of four further seeds | about two thirds of each die | **loader 98.4%, smem 42.2% (54.2% with eight seeds), glu 40.8%**; no marker | `make drc-seeds`, D1, 5c6c6c3 |
+| Hold buffers | under 8% of cell area | loader 4.43%, smem 1.61%, glu 6.11% (whole block 3.90%) | `make targets`, T4 |
+| SLVT share of cells | at most 28% | loader 1.40%, smem 1.76%, glu 0.89% | `make targets`, T4 |
+| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 65.6% / 53.9% routed | `make targets`, T4 |
+| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, T4 |
+| Partition port budgets at the four placements | every pin within its budget | **not met**: up to 364.4 ps over in setup, 15.9 ps short in hold | `make port-budgets`, B1, 5c6c6c3 |
+| Placed cells | about 112,000 | 144,696 routed (synthesized 104,248) | T4, S1 |
 
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
-the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/).
+the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R4 is the
+clean-clone `make signoff` of commit d702279; its layouts are byte for byte those of run T4
+(partitions as in run R3).
 
 Limits of these figures:
 
@@ -49,25 +52,46 @@ Limits of these figures:
   drop that depends on it are estimates.
 - Static IR drop feeds each net over all of its M9 straps, as the integration notes state; at a
   partition, over its M6 pins.
-- The DRC deck ran on a sample of windows (188 of 936 at the top); ASAP7 has no LVS deck, so LVS
-  traces metal and vias to the cells' pins and extracts no device.
+- The DRC deck runs on a sample of windows; run D1 lists the windows of every draw. ASAP7 has no
+  LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The scan shift simulation runs without delays; shift timing is covered by the shift mode of
   the timing checks and of flat timing.
+- The port budget check charges the top's 20 ps clock spread at a partition pin to the output
+  hold budgets; without that charge the hold misses would pass.
+
+## Pictures
+
+`make pictures` draws these from the final databases of runs R3 and T4:
+
+- [doc/floorplan_glu.png](doc/floorplan_glu.png): the top, with the partition outlines, the
+  strips, the channel, the port groups, the H-tree with its taps and root clock gates, and the
+  pass-through drivers and repeaters.
+- [doc/placement_loader.png](doc/placement_loader.png) and
+  [doc/placement_smem.png](doc/placement_smem.png): each partition's cells coloured by unit;
+  in SMEM the 16 SRAMs are outlined with their pin edges marked (MY and R0 pairs facing the bank
+  channels). Registers keep their module path in the flat netlist; other cells take the unit
+  most common among the cells they drive.
+- [doc/congestion_loader.png](doc/congestion_loader.png),
+  [doc/congestion_smem.png](doc/congestion_smem.png) and
+  [doc/congestion_glu.png](doc/congestion_glu.png): a global route with each level's settings on
+  its final placement, each gcell showing the worst layer's wire usage over its free tracks.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of `glu`, the partitions and the wrappers; `rtl/files.f` lists them in order |
-| `tb/` | the self-checking testbench, the reference model, the SRAM model and the four-state check |
-| `doc/` | the specification (`plan.rst`), the interface, the integration notes and the design review |
+| `tb/` | the self-checking testbench and its notes, the reference model, the SRAM model, the four-state check, the scan shift bench and the side-by-side mutant bench |
+| `tests/cases/` | cases from the protocol models and the patches of the argued mutants |
+| `doc/` | the specification (`plan.rst`), the interface, the integration notes, the design review, the release note and the pictures |
 | `constraints/` | SDC for each level and mode (func, shift) |
 | `flow/` | the layout scripts, one a stage, and the per-level settings |
+| `views/` | the LEF and the Liberty at SS, TT and FF of every level, with their manifest, as built by `make handoff-commit-views` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the sign-off configurations, the locked limits and the list of open items |
-| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, clock targets, hold, SLVT and utilization targets, scan shift trace, pictures |
+| `scripts/` | the project's own checks and reports: floorplan and scan targets, flat timing, clock targets, hold, SLVT and utilization targets, scan shift trace, port budgets, DRC window coverage, the hold table, the H-tree report, the manifest and the pictures |
 | `model/` | the Murphi models of the request protocol and the pick pipeline |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and hand-off report excerpts |
 
 ## Tools
 
@@ -82,11 +106,16 @@ command does not measure.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
-| `make ci` | sign-off of lock, design, bench and mutants at every level, SMEM through placement, equivalence of its netlist, early sign-off at every level and the floorplan check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level, SMEM through placement, equivalence of its netlist, early sign-off at every level and the floorplan check |
 | `make place` | every level from synthesis through placement, in `build/` |
-| `make layouts` | every level to GDS with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
-| `make signoff` | `make layouts`, then the whole sign-off run of each level and the project's own checks with their selftests |
-| `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift` | the project's own checks of what the command does not measure, each with a `-selftest` target |
+| `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
+| `make signoff` | `make layouts`, then the whole sign-off run of each level and the project's own checks with their selftests; `SIGNOFF_FLAGS=--record` records the figures |
+| `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift`, `make port-budgets`, `make mutant-compare` | the project's own checks of what the command does not measure, each with a `-selftest` target |
+| `make handoff` | the hand-off folder of every level (GDS, LEF, Liberty, netlists, SPEF, SDC, reports) with its manifest, in `build/handoff` |
+| `make handoff-commit-views` | copies the LEF and Liberty of every level into `views/` with their manifest |
+| `make drc-seeds` | the drc check with four further seeds at every level, then `make drc-coverage` (with a selftest) |
+| `make pictures` | the floorplan, placement and congestion pictures in `doc/` |
+| `make hold-table`, `make excerpts` | the hold budget of the top's inputs by bit, and excerpts of the flat timing and H-tree reports |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
