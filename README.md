@@ -12,9 +12,10 @@ four hardened LOADER partitions (`glu_loader`) and one SMEM partition (`glu_smem
 This is release 1.0 ([doc/release.rst](doc/release.rst)). The design is **not signed off**:
 `make signoff` on a clean clone of commit d702279 rebuilt every level to GDS in 89 minutes,
 gave SIGNOFF PASS in the whole runs of loader, smem and glu (run R4), and passed 14 of its 15
-steps (the three whole runs, six project checks and six selftests). The failing step is the partition port budget check, which stands as an
-open item in `signoff/pending`: some partition budgets do not hold at the four LOADER placements
-(run B1), although flat timing across both levels passes. The RTL is frozen at
+steps (the three whole runs, six project checks and six selftests). The failing step is the
+partition port budget check, which stands as an open item in `signoff/pending`: some partition
+budgets do not hold at the four LOADER placements (run B1), although flat timing across both
+levels passes. The RTL is frozen at
 the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
 ## Targets and results
@@ -43,7 +44,7 @@ the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
 the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R4 is the
-clean-clone `make signoff` of commit d702279; its layouts are byte for byte those of run T4
+clean-clone `make signoff` of commit d702279; its DEFs and views are byte for byte those of run T4
 (partitions as in run R3).
 
 Limits of these figures:
