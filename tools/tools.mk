@@ -9,7 +9,9 @@ EQUIV ?= eqcheck
 synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 
 # Layout stage: $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+# Every session first sources the hooks, OpenROAD's names for the router's own commands.
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+pnr_run = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # Stream of a layout with its cells' layouts: $(call gds_merge,DEF,GDS,TOP,LEFS,CELL_GDS,LYT,LOG)
 LAYOUT_EDITOR ?= klayout
