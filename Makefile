@@ -68,13 +68,13 @@ place-$(1): $(BUILD)/$(1)/reports/place_timing.rpt
 
 # Synthesis
 $(BUILD)/$(1)/synth.stamp: $(SYNTH_MACRO_LIBS_$(1)) FORCE
-	$$(call write_stamp,$(RTL_LIST) $$(RTL_FILES) tools/synth.tcl $(SDC_FUNC_$(1)) $(SYNTH_MACRO_LIBS_$(1)),$(LANES) $(TOP_$(1)) $(BLACKBOXES_$(1)) $(DONT_USE_CELLS) $(SYNTH_LIBS))
+	$$(call write_stamp,$(RTL_LIST) $$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC_$(1)) $(SYNTH_MACRO_LIBS_$(1)),$(LANES) $(TOP_$(1)) $(BLACKBOXES_$(1)) $(DONT_USE_CELLS) $(SYNTH_LIBS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
 	@echo "flow: $(1) synthesis, LANES = $(LANES)"
 	@$(call level_env,$(1)) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_LEFS="$(foreach vt,$(SYNTH_VTS),$(call cell_lef,$(vt)))" \
-	  MACRO_LEFS="$(SYNTH_MACRO_LEFS_$(1))" MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
+	  MACRO_LEFS="$(SYNTH_MACRO_LEFS_$(1))" MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" SDC_FUNC=$(SYNTH_SDC_$(1)) \
 	  $(call synth_run,$(BUILD)/$(1)/logs/synth.log) || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 
 # Floorplan: die, macros, pins, taps

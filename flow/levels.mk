@@ -30,6 +30,9 @@ SYNTH_MACRO_LIBS_glu  := $(MACRO_LIBS_glu)
 SDC_FUNC_loader ?= constraints/loader_func.sdc
 SDC_FUNC_smem   ?= constraints/smem_func.sdc
 SDC_FUNC_glu    ?= constraints/glu_func.sdc
+SYNTH_SDC_loader ?= constraints/loader_synth.sdc
+SYNTH_SDC_smem   ?= constraints/smem_synth.sdc
+SYNTH_SDC_glu    ?= $(SDC_FUNC_glu)
 
 # Routing layers
 # Partitions route on M2 to M6 with their supply pins on M6, the top up to M7.
