@@ -113,13 +113,14 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/stream.py
 	@mv $$@.tmp $$@
 
 # Abstract and the slow corner's model, then the other corners' models, one session each
-$(BUILD)/$(1)/views/$(TOP_$(1)).lef $(BUILD)/$(1)/views/$(TOP_$(1))_ss.lib &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
+# Each session also writes the mean register clock arrival of its corner, for the top's budgets.
+$(BUILD)/$(1)/views/$(TOP_$(1)).lef $(BUILD)/$(1)/views/$(TOP_$(1))_ss.lib $(BUILD)/$(1)/views/$(TOP_$(1))_ss.latency &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
 	$$(call backend_stage,$(1),views.tcl,views_ss,ss,VIEW_CORNER=ss VIEW_LEF=1)
 
-$(BUILD)/$(1)/views/$(TOP_$(1))_tt.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
+$(BUILD)/$(1)/views/$(TOP_$(1))_tt.lib $(BUILD)/$(1)/views/$(TOP_$(1))_tt.latency &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
 	$$(call backend_stage,$(1),views.tcl,views_tt,tt,VIEW_CORNER=tt)
 
-$(BUILD)/$(1)/views/$(TOP_$(1))_ff.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
+$(BUILD)/$(1)/views/$(TOP_$(1))_ff.lib $(BUILD)/$(1)/views/$(TOP_$(1))_ff.latency &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
 	$$(call backend_stage,$(1),views.tcl,views_ff,ff,VIEW_CORNER=ff)
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))

@@ -1,5 +1,7 @@
 # Procedures of the stages from the clock tree on
 
+source $::env(FLOW_DIR)/partition_budgets.tcl
+
 # Read the constraints again once the clock tree is built
 # Port budgets then count from the mean register arrival, so the parasitics must be estimated or
 # read first.
@@ -7,6 +9,7 @@ proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
+    apply_partition_budgets
 }
 
 # Slack of one corner, setup (max) or hold (min)

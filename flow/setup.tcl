@@ -7,6 +7,11 @@ file mkdir $reports
 
 set_thread_count $::env(THREADS)
 
+# The router's hooks, where the tool set gives them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
 # Read the slow corner, or each corner that the stage names
 # A stage with corners gets the Liberty of each, cells and macros, in LIBS_<corner>.
 if {[info exists ::env(TIMING_CORNERS)]} {

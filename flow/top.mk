@@ -17,19 +17,28 @@ $(foreach corner,ss tt ff,$(eval MACRO_LIBS_glu_$(corner) = $$(VIEWS_loader)/glu
 PARTITION_GDS     = $(BUILD)/loader/final/loader.gds $(BUILD)/smem/final/smem.gds
 
 top_libs = $(foreach corner,$(TOP_CORNERS),$(MACRO_LIBS_glu_$(corner)))
-top_files = $(call stage_files,glu) $(FLOW_DIR)/top_clock.tcl $(top_libs)
+
+# Partition budgets that the top's layout stages time the partitions' outputs at, with the mean
+# clock arrival that each partition's views stage writes
+PARTITION_BUDGETS_glu = glu_loader:$(SDC_FUNC_loader):$(VIEWS_loader) glu_smem:$(SDC_FUNC_smem):$(VIEWS_smem)
+top_latencies = $(foreach corner,$(TOP_CORNERS),$(VIEWS_loader)/glu_loader_$(corner).latency $(VIEWS_smem)/glu_smem_$(corner).latency)
+top_files = $(call stage_files,glu) $(FLOW_DIR)/top_clock.tcl $(top_libs) $(top_latencies) $(SDC_FUNC_loader) $(SDC_FUNC_smem) \
+	$(FLOW_DIR)/partition_budgets.tcl $(FLOW_DIR)/sdc_budgets.tcl $(FLOW_DIR)/backend_util.tcl $(PNR_HOOKS)
 top_settings = $(call stage_settings,glu) $(TOP_CORNERS) $(VIEWS_loader) $(VIEWS_smem) $(call backend_settings,glu) $(HOLD_CELLS_glu) \
 	$(TRIM_HOLD_MARGIN_glu)
 
 # Run one stage of the top at the corners of TOP_CORNERS
-# $(call top_stage,SCRIPT,NAME)
+# The stages time the partitions at their output budgets, except where a third argument of real
+# has them timed with their views alone.
+# $(call top_stage,SCRIPT,NAME[,real])
 define top_stage
 	@mkdir -p $(BUILD)/glu/logs
 	@echo "flow: glu $(2)"
 	@start=$$(date +%s); \
 	$(call level_env,glu) $(call corner_env,glu,$(TOP_CORNERS)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_glu)" \
 	  HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" \
-	  TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN_glu) ROUTED_STAGE=9_trim $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
+	  TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN_glu) ROUTED_STAGE=9_trim \
+	  $(if $(3),,PARTITION_BUDGETS="$(PARTITION_BUDGETS_glu)") $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
 	  || { tail -20 $(BUILD)/glu/logs/$(2).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/glu/logs/$(2).time
 endef
@@ -71,7 +80,7 @@ $(BUILD)/glu/10_final.stamp: $(BUILD)/glu/9_trim.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/finish.tcl $(top_files),$(top_settings))
 
 $(BUILD)/glu/10_final.odb $(BUILD)/glu/final/glu.def $(BUILD)/glu/final/glu.v $(BUILD)/glu/final/glu.spef &: $(BUILD)/glu/10_final.stamp
-	$(call top_stage,finish.tcl,10_final)
+	$(call top_stage,finish.tcl,10_final,real)
 
 # Stream with the cells' and the partitions' layouts
 $(BUILD)/glu/final/glu.gds: $(BUILD)/glu/final/glu.def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)

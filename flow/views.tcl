@@ -41,6 +41,30 @@ if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
     drop_stamp $views/$::env(TOP).lef
 }
+# Mean clock arrival at the registers, which the top's layout counts the output budgets from
+# Macros are no sinks of the partition's tree and are left out, as in the budgets themselves.
+set sums {early 0.0 late 0.0}
+set count 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+    }
+    set early [sta::time_sta_ui [sta::Pin_arrival $pin rise min]]
+    set late [sta::time_sta_ui [sta::Pin_arrival $pin rise max]]
+    if {abs($early) > 1e6 || abs($late) > 1e6} {
+        continue
+    }
+    dict set sums early [expr {[dict get $sums early] + $early}]
+    dict set sums late [expr {[dict get $sums late] + $late}]
+    incr count
+}
+if {$count == 0} {
+    error "flow: no register of $::env(TOP) has a clock arrival"
+}
+set handle [open $views/$::env(TOP)_$corner.latency w]
+puts $handle [format "early %.2f late %.2f registers %d" [expr {[dict get $sums early] / $count}] [expr {[dict get $sums late] / $count}] $count]
+close $handle
+
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
 drop_stamp $views/$::env(TOP)_$corner.lib
 puts "flow: wrote the $corner model of $::env(TOP)"

@@ -37,7 +37,7 @@ foreach pair [setting FLAT_PARTS] {
 
 # Fail on nets with loads that no parasitics reach
 # An output that drives nothing, such as the inverted carry of an adder cell, has no wire and no
-# net in the SPEF, so it is counted but not failed.
+# net in the SPEF, so it is counted but not failed; the netlist may also leave it without a net.
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
@@ -59,7 +59,7 @@ foreach line [split $annotation "\n"] {
     set pin [get_pins -quiet [string trim $line]]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
-    if {$net ne "" && [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    if {$pin ne "" && ($net eq "" || ([llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0))} {
         incr unloaded
     } else {
         incr missing
