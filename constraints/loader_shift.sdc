@@ -27,3 +27,9 @@ set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# The request outputs hold 24 ps after the mean arrival, the tile outputs 40 ps and stat_tile 10 ps,
+# as in functional mode, since the top's registers and ports are timed alike in both modes.
+set_output_delay {*}$core -min -24 [get_ports req_*]
+set_output_delay {*}$core -min -40 [get_ports {tile_valid tile_beat* tile_data*}]
+set_output_delay {*}$core -min -10 [get_ports stat_tile]

@@ -32,3 +32,7 @@ set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# The credit and return outputs hold 14 ps after the mean arrival, as in functional mode, since
+# the top's station registers are clocked alike in both modes.
+set_output_delay {*}$core -min -14 [get_ports {crd* rsp*_valid* rsp*_data* rsp*_mask* rsp*_buf*}]

@@ -837,9 +837,34 @@ arrival of the clock at the partition's registers, not from its clock pin.
 
 The top's share of a station path is about 135 ps: 50 ps clock to output,
 40 ps for up to 15 um of wire with one buffer, 20 ps between taps and 25 ps of
-variation. A budget of 300 ps covers it with margin in both directions. The
-same budget serves the partitions' other pins that meet a register of ``glu``
-on the ungated clock.
+variation. A budget of 300 ps covers it. The same budget serves the partitions'
+other pins that meet a register of ``glu`` on the ungated clock.
+
+The first budgets were set from these estimates, and run B1 measured them on
+the flat design at all four placements (``make port-budgets``). Where the top
+took more than its estimate, the budget was set from the measured figure with
+margin, as the table gives:
+
+- The request and return stations load their data registers on the valid
+  bits, through their OR and an enable tree of up to 224 registers, which takes
+  up to 664 ps after ``req_valid`` and 628 ps after ``rspN_valid``. Both
+  partitions drive these pins straight from a register, so a budget of 720 ps
+  and 680 ps leaves them more than 300 ps inside.
+- The index and tile ports cross the west strip through a port buffer, the
+  strip's buffers and, for the tile outputs, a repeater: up to 105 ps on the
+  index pins and 176 ps on the tile outputs, not 30 ps.
+- The scan data wires from the south strip to the upper LOADERs take up to
+  748 ps in functional mode, where scan is idle; scan enable and test mode,
+  which reach the clock gates, keep 450 ps.
+- Hold at the top's station, strip and pulse registers needs the LOADER's
+  outputs to stay up to 16 ps after its mean arrival at the fast corner, and
+  SMEM's up to 6 ps after its own, with the top's 20 ps spread at the
+  partition's clock pin counted (run B1). The LOADER's request outputs
+  therefore hold 24 ps after its mean arrival and ``stat_tile`` 10 ps, and
+  SMEM's credit and return outputs 14 ps: a minimum output delay of -24, -10
+  and -14 ps. The tile outputs hold 40 ps, which their registers' clock to
+  output gives, since with 10 ps the top, timed at that budget, put 2,049 hold
+  cells between them and its ports (run B2).
 
 .. list-table::
    :header-rows: 1
@@ -847,47 +872,113 @@ on the ungated clock.
 
    * - Pins
      - Input delay
-     - Output delay
+     - Output delay (max / min)
      - Derivation
-   * - LOADER ``req_*``, ``crd``, ``rsp_*``, SMEM ``reqN_*``, ``crdN``,
-       ``rspN_*``, ``fill_*``
+   * - LOADER ``crd``, ``rsp_*``, SMEM ``reqN_*``
      - 300 ps
-     - 300 ps
+     -
      - station path, see above
-   * - ``rst_n`` (both), ``cfg_enable`` (LOADER)
+   * - LOADER ``req_*`` but ``req_valid``
+     -
+     - 300 / -24 ps
+     - station path; hold at the request station
+   * - LOADER ``req_valid``
+     -
+     - 720 / -24 ps
+     - enable tree of the request station (664 ps in run B1)
+   * - SMEM ``crdN``, ``rspN_*`` but ``rspN_valid``
+     -
+     - 300 / -14 ps
+     - station path; hold at the credit and return stations
+   * - SMEM ``rspN_valid``
+     -
+     - 680 / -14 ps
+     - enable tree of the return station (628 ps in run B1)
+   * - SMEM ``fill_*``
+     - 360 ps
+     -
+     - fill register to SMEM's upper west edge (327 ps in run B1)
+   * - ``rst_n`` (both)
      - 300 ps
      -
      - from a ``glu`` register on the ungated clock
+   * - ``cfg_enable`` (LOADER)
+     - 340 ps
+     -
+     - from the south strip to the upper LOADER (303 ps in run B1)
    * - ``stat_tile`` (LOADER)
      -
-     - 300 ps
+     - 300 / -10 ps
      - to the ``glu`` pulse register
    * - ``busy`` (both)
      -
-     - 550 ps
+     - 550 / 0 ps
      - the root gate's clock at the tap runs about 250 ps ahead of the
        partition's registers, and the enable passes the top's OR logic
-   * - LOADER ``idx_*``
+   * - LOADER ``idx_valid``, ``idx_transpose``, ``idx_row*``
+     - 540 ps
+     -
+     - top budget of 420 ps plus 120 ps for the port buffer and the west
+       strip (up to 105 ps in run B1)
+   * - LOADER ``idx_ready``
+     -
+     - 575 / 0 ps
+     - top budget of 420 ps plus 155 ps: up to 105 ps in run B1, and flat
+       timing reads the path to the top's port up to 22 ps later than the
+       top alone (run B2)
+   * - LOADER ``tile_valid``, ``tile_beat*``, ``tile_data*``
+     -
+     - 680 / -40 ps
+     - top budget of 470 ps plus 210 ps for the repeater, the port buffer
+       and the west strip (up to 176 ps in run B1); the output registers'
+       clock to output covers hold at the top's ports
+   * - LOADER ``tile_credit``
+     - 560 ps
+     -
+     - top budget of 470 ps plus 90 ps: the port buffer and wire, and flat
+       timing reads paths from the top's ports up to 25 ps later than the
+       top alone (run B2)
+   * - ``scan_in``, ``scan_out`` (LOADER)
+     - 800 ps
+     - 800 / 0 ps
+     - scan wires from the south strip, functional mode (748 ps in run B1)
+   * - ``scan_in``, ``scan_out`` (SMEM)
+     - 640 ps
+     - 640 / 0 ps
+     - scan wires from the south strip, functional mode (534 ps in run B1,
+       653 ps in run B2)
+   * - ``scan_en``, ``test_mode`` (both)
      - 450 ps
-     - 450 ps
-     - top budget of 420 ps plus 30 ps for the port buffer and the west strip
-   * - LOADER ``tile_*``
-     - 500 ps
-     - 500 ps
-     - top budget of 470 ps plus 30 ps
-   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out`` (both)
-     - 450 ps
-     - 450 ps
+     -
      - top scan budget of 267 ps plus the wire from the south strip
    * - every pin in scan shift
      - 3000 ps
-     - 3000 ps
+     - 3000 ps; min as in functional mode
      - top budget of 2500 ps plus 500 ps for port buffers and wires
 
+Every minimum input delay, and every minimum output delay not named, is 0 ps.
 ``cfg_enable`` reaches ``idx_ready`` through one AND gate, so that path has
-1066.7 - 28 - 300 - 450 = 288.7 ps inside the LOADER. ``busy`` leaves
-1066.7 - 28 - 550 = 488.7 ps inside the partition. Hold at the partition pins
-is closed flat.
+1066.7 - 28 - 340 - 575 = 123.7 ps inside the LOADER. ``busy`` leaves
+1066.7 - 28 - 550 = 488.7 ps inside the partition. The budgets hold at all four
+placements only as ``make port-budgets`` shows them, on the final layouts.
+
+The partitions' timing views give the times of their own layouts, which lie
+inside the budgets. Timed with the views alone, the top's repair and its hold
+trim spent what a partition left over: in run B2 the request station took
+730 ps after ``req_valid`` and the station hold need rose to the budget
+itself, so no budget could hold for long. The top's layout stages therefore
+time each partition at its budgets: every output changes at the latest and
+the earliest time that its budget allows, counted from the partition's mean
+register clock arrival, which its views stage writes for each corner, and
+every input must arrive within its budget, less 25 ps for the top's clock
+spread at the partition's pin. The final layout, its reports, flat timing and
+the block's own views use the partitions' real views.
+
+Synthesis reads the partition budgets of the RTL freeze, which are at least as
+tight as the final ones on every maximum delay, so the netlists and the
+outline, computed from them, stay those of the freeze. Synthesis with the
+final budgets gave another SMEM netlist, whose global route overflowed by one
+track at one edge of the bank channels in every layout tried.
 
 Power grid and IR drop
 ======================

@@ -25,6 +25,7 @@ stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched into chains after global placement, while the RTL holds the scan ports with scan_out tied low"
 
 # Pin budgets, from the mean clock arrival at the partition's registers
+# The constraints carry these budgets or wider ones; a name that matches first binds.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -32,21 +33,34 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "idx_ready"
+modes = ["func"]
+output_ns = [0.0, 0.575]
+
+[[timing.port]]
 name = "idx_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = "tile_credit"
+modes = ["func"]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "tile_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [-0.04, 0.68]
+
+[[timing.port]]
+name = "req_valid*"
+modes = ["func"]
+output_ns = [-0.024, 0.72]
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [-0.024, 0.3]
 
 [[timing.port]]
 name = "crd*"
@@ -66,7 +80,7 @@ input_ns = [0.0, 0.3]
 [[timing.port]]
 name = "cfg_enable"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "busy"
@@ -76,13 +90,27 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = "stat_tile"
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [-0.01, 0.3]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "*"

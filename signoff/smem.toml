@@ -25,6 +25,7 @@ stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched into chains after global placement, while the RTL holds the scan ports with scan_out tied low"
 
 # Pin budgets, from the mean clock arrival at the partition's registers
+# The constraints carry these budgets or wider ones; a name that matches first binds.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -39,17 +40,22 @@ input_ns = [0.0, 0.3]
 [[timing.port]]
 name = "crd*"
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [-0.014, 0.3]
+
+[[timing.port]]
+name = "rsp*_valid*"
+modes = ["func"]
+output_ns = [-0.014, 0.68]
 
 [[timing.port]]
 name = "rsp*"
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [-0.014, 0.3]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "rst_n"
@@ -62,10 +68,24 @@ modes = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "*"
