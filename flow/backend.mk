@@ -26,6 +26,7 @@ CLOCK_LAYERS    ?= M5-M6
 # flat timing than alone, and the SRAM inputs need 50 ps of hold at every corner.
 SETUP_MARGIN ?= 10
 HOLD_MARGIN  ?= 15
+ECO_HOLD_MARGIN ?= 5
 
 # Hold margin of a level, where it differs from the common one
 hold_margin = $(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))
@@ -98,12 +99,20 @@ $(BUILD)/$(1)/9_route.stamp: $(BUILD)/$(1)/8_global_route.odb FORCE
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/9_route.stamp
 	$$(call backend_stage,$(1),route.tcl,9_route)
 
+# ECO on the extracted routes: slew, load and fan-out, then hold with a small margin, since the
+# wires are extracted and sign-off's extraction read SMEM's hold within 2 ps of the flow's
+$(BUILD)/$(1)/9_eco.stamp: $(BUILD)/$(1)/9_route.odb FORCE
+	$$(call write_stamp,$$< $(FLOW_DIR)/eco.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.stamp
+	$$(call backend_stage,$(1),eco.tcl,9_eco,,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
 # Fill, final database, DEF, netlist and parasitics
-$(BUILD)/$(1)/10_final.stamp: $(BUILD)/$(1)/9_route.odb FORCE
+$(BUILD)/$(1)/10_final.stamp: $(BUILD)/$(1)/9_eco.odb FORCE
 	$$(call write_stamp,$$< $(FLOW_DIR)/finish.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)))
 
 $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/10_final.stamp
-	$$(call backend_stage,$(1),finish.tcl,10_final)
+	$$(call backend_stage,$(1),finish.tcl,10_final,,ROUTED_STAGE=9_eco)
 
 # Stream with the cells' layouts, which stay instances
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS)
