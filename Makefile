@@ -44,7 +44,7 @@ define layout_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "flow: $(1) $(3)"
 	@start=$$(date +%s); \
-	$(call level_env,$(1)) $(if $(4),,GLU_TEST_FREE=1) $(call pnr_run,$(FLOW_DIR)/$(2),$(BUILD)/$(1)/logs/$(3).log) \
+	$(call level_env,$(1)) $(if $(4),,GLU_TEST_FREE=1) $(PARTITION_BUDGET_ENV_$(1)) $(call pnr_run,$(FLOW_DIR)/$(2),$(BUILD)/$(1)/logs/$(3).log) \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(3).time
 endef
@@ -56,7 +56,8 @@ level_env = LEVEL=$(1) TOP=$(TOP_$(1)) RESULTS=$(BUILD)/$(1) OUTLINE=$(OUTLINE) 
 	PLACE_DENSITY=$(PLACE_DENSITY_$(1)) BLACKBOXES="$(BLACKBOXES_$(1))" WIRE_RC="$(WIRE_RC_$(1))"
 
 # Files and settings that every layout stage of a level reads
-stage_files = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/util.tcl $(SDC_FUNC_$(1)) $(MACRO_LIBS_$(1))
+stage_files = $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/util.tcl $(SDC_FUNC_$(1)) $(MACRO_LIBS_$(1)) $(FLOW_DIR)/partition_budgets.tcl \
+	$(FLOW_DIR)/sdc_budgets.tcl $(PNR_HOOKS) $(PARTITION_BUDGET_FILES_$(1))
 stage_settings = $(call level_env,$(1)) $(SCAN_TWINS) $(LAYOUT_DONT_USE) $(LAYOUT_LIBS)
 
 # Stages of every level, each with its database

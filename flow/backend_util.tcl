@@ -1,6 +1,5 @@
 # Procedures of the stages from the clock tree on
 
-source $::env(FLOW_DIR)/partition_budgets.tcl
 
 # Read the constraints again once the clock tree is built
 # Port budgets then count from the mean register arrival, so the parasitics must be estimated or

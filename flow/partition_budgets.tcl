@@ -70,8 +70,15 @@ proc apply_partition_budgets {} {
         set clock_port [lindex $clock_ports 0]
         set set_arcs 0
         set no_arc {}
-        foreach corner $::env(TIMING_CORNERS) {
+        # A stage without corners reads the slow corner's Liberty alone.
+        if {[info exists ::env(TIMING_CORNERS)]} {
+            set corners $::env(TIMING_CORNERS)
+        } else {
+            set corners ss
+        }
+        foreach corner $corners {
             set latency [partition_latency $views $module $corner]
+            set scene [expr {[info exists ::env(TIMING_CORNERS)] ? [list -corner $corner] : {}}]
             foreach {name direction} $pins {
                 if {![dict exists $budgets $name]} {
                     continue
@@ -85,7 +92,7 @@ proc apply_partition_budgets {} {
                         foreach cell $cells {
                             set from [get_pins [get_full_name $cell]/$clock_port]
                             set to [get_pins [get_full_name $cell]/$name]
-                            if {[catch {set_annotated_check -setup -corner $corner -from $from -to $to [format %.2f $check]}]} {
+                            if {[catch {set_annotated_check -setup {*}$scene -from $from -to $to [format %.2f $check]}]} {
                                 dict set no_arc [get_full_name $to] 1
                             } else {
                                 incr set_arcs
@@ -110,7 +117,7 @@ proc apply_partition_budgets {} {
                     set from [get_pins [get_full_name $cell]/$clock_port]
                     set to [get_pins [get_full_name $cell]/$name]
                     foreach {side value} $arcs {
-                        if {[catch {set_annotated_delay -cell $side -corner $corner -from $from -to $to [format %.2f $value]}]} {
+                        if {[catch {set_annotated_delay -cell $side {*}$scene -from $from -to $to [format %.2f $value]}]} {
                             dict set no_arc [get_full_name $to] 1
                         } else {
                             incr set_arcs

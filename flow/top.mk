@@ -22,8 +22,11 @@ top_libs = $(foreach corner,$(TOP_CORNERS),$(MACRO_LIBS_glu_$(corner)))
 # clock arrival that each partition's views stage writes
 PARTITION_BUDGETS_glu = glu_loader:$(SDC_FUNC_loader):$(VIEWS_loader) glu_smem:$(SDC_FUNC_smem):$(VIEWS_smem)
 top_latencies = $(foreach corner,$(TOP_CORNERS),$(VIEWS_loader)/glu_loader_$(corner).latency $(VIEWS_smem)/glu_smem_$(corner).latency)
-top_files = $(call stage_files,glu) $(FLOW_DIR)/top_clock.tcl $(top_libs) $(top_latencies) $(SDC_FUNC_loader) $(SDC_FUNC_smem) \
-	$(FLOW_DIR)/partition_budgets.tcl $(FLOW_DIR)/sdc_budgets.tcl $(FLOW_DIR)/backend_util.tcl $(PNR_HOOKS)
+# The top's placement reads them too, so that it places the logic behind a partition pin for the
+# budget's time rather than for the slack that the partition's own timing leaves.
+PARTITION_BUDGET_FILES_glu = $(top_latencies) $(SDC_FUNC_loader) $(SDC_FUNC_smem)
+PARTITION_BUDGET_ENV_glu = PARTITION_BUDGETS="$(PARTITION_BUDGETS_glu)"
+top_files = $(call stage_files,glu) $(FLOW_DIR)/top_clock.tcl $(top_libs) $(FLOW_DIR)/backend_util.tcl
 top_settings = $(call stage_settings,glu) $(TOP_CORNERS) $(VIEWS_loader) $(VIEWS_smem) $(call backend_settings,glu) $(HOLD_CELLS_glu) \
 	$(TRIM_HOLD_MARGIN_glu)
 

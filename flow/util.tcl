@@ -1,5 +1,7 @@
 # Procedures shared by the layout stages
 
+source $::env(FLOW_DIR)/partition_budgets.tcl
+
 # Open the database of an earlier stage with its constraints
 proc open_stage {name} {
     global results
@@ -22,6 +24,7 @@ proc read_constraints {} {
         set_wire_rc -signal {*}$::env(WIRE_RC)
     }
     set_dont_use $::env(LAYOUT_DONT_USE)
+    apply_partition_budgets
 }
 
 # Write the database of a stage
