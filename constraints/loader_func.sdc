@@ -29,22 +29,23 @@ set core [at_mean_arrival core_clk]
 # West edge, index port
 # The top's budget of 420 ps lies outside, with the port buffer, the west strip's buffers and the
 # wire to the LOADER's edge, which take up to 105 ps at the upper placements (run B1); 120 ps is
-# allowed for them on the inputs. idx_ready gets 155 ps, since flat timing reads its path to the
-# top's port up to 22 ps later than the top alone (run B2). cfg_enable reaches idx_ready through
-# one AND gate, which leaves that path 1066.7 - 28 - 340 - 575 = 123.7 ps inside the LOADER.
+# allowed for them on the inputs. idx_ready gets 195 ps: the top puts hold cells ahead of its
+# port, whose minimum output delay counts from the top's mean, and its part of the path took up to
+# 164 ps beyond its budget of 420 ps, with the port buffer (run B2). cfg_enable reaches idx_ready through one AND gate, which leaves that path
+# 1066.7 - 28 - 300 - 615 = 123.7 ps inside the LOADER.
 set index_in [get_ports {idx_valid idx_transpose idx_row*}]
 set_input_delay {*}$core -max 540 $index_in
 set_input_delay {*}$core -min 0 $index_in
-set_output_delay {*}$core -max 575 [get_ports idx_ready]
+set_output_delay {*}$core -max 615 [get_ports idx_ready]
 set_output_delay {*}$core -min 0 [get_ports idx_ready]
 
 # West edge, tile port
 # The top's budget of 470 ps lies outside, with a repeater, the port buffer and the west strip's
 # buffers on the outputs, which take up to 176 ps (run B1); 210 ps is allowed for them. The credit
-# input gets 90 ps beyond the top's budget: its port buffer and wire, and flat timing reads paths
-# from the top's ports up to 25 ps later than the top alone (run B2). The outputs hold 40 ps after
-# the mean arrival, which the output registers' clock to output gives at the fast corner, so that
-# the top needs no hold cells between them and its ports (with 10 ps it took 2,049, run B2).
+# input gets 90 ps beyond the top's budget for its port buffer and wire, which took up to 85 ps
+# (run B2). The outputs hold 40 ps after the mean arrival, which the output registers' clock to
+# output gives at the fast corner, so that the top needs no hold cells between them and its ports
+# (with 10 ps it took 2,049, run B2).
 set tile_out [get_ports {tile_valid tile_beat* tile_data*}]
 set_output_delay {*}$core -max 680 $tile_out
 set_output_delay {*}$core -min -40 $tile_out
@@ -68,11 +69,12 @@ set_output_delay {*}$core -min -24 [get_ports req_*]
 # Reset, enable and status
 # busy sets up the root clock gate at the tap, whose clock runs about 250 ps ahead of these
 # registers, through the top's enable logic, so it is given 550 ps outside. cfg_enable comes from
-# the south strip, up to 303 ps away at the upper LOADER (run B1), so it gets 340 ps. Hold at the
-# pulse register needs stat_tile to stay up to 4 ps after the mean arrival, so it holds 10 ps.
+# the south strip, 303 ps away at the upper LOADER in run B1; the top's layout, timed at this
+# budget, keeps it within 300 ps (275 ps at 340, run B2). Hold at the pulse register needs
+# stat_tile to stay up to 4 ps after the mean arrival, so it holds 10 ps.
 set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$core -max 340 [get_ports cfg_enable]
+set_input_delay {*}$core -max 300 [get_ports cfg_enable]
 set_input_delay {*}$core -min 0 [get_ports cfg_enable]
 set_output_delay {*}$core -max 550 [get_ports busy]
 set_output_delay {*}$core -min 0 [get_ports busy]

@@ -35,7 +35,7 @@ load_ff = 10
 [[timing.port]]
 name = "idx_ready"
 modes = ["func"]
-output_ns = [0.0, 0.575]
+output_ns = [0.0, 0.615]
 
 [[timing.port]]
 name = "idx_*"
@@ -80,7 +80,7 @@ input_ns = [0.0, 0.3]
 [[timing.port]]
 name = "cfg_enable"
 modes = ["func"]
-input_ns = [0.0, 0.34]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "busy"
