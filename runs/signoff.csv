@@ -22,18 +22,18 @@ loader,bench_latency_cycles,29
 loader,bench_peak_cycles_per_100_tiles,400
 loader,bench_window_end_ns,3946.9
 loader,bench_window_start_ns,1217.9
-loader,cell_area_um2,3554.46
+loader,cell_area_um2,3617.9
 loader,core_area_um2,5456.13
 loader,die_area_um2,5617.38
 loader,excepted_endpoints,0
 loader,exceptions,4
-loader,hold_slack_ns,0.01062
+loader,hold_slack_ns,0.010686
 loader,period_ns,1.0667
-loader,power_mw,4.2614
-loader,setup_slack_ns,0.084268
+loader,power_mw,4.27701
+loader,setup_slack_ns,0.038485
 loader,synth_cells,15206
 loader,timed_endpoints,23766
-loader,wire_length_um,153557
+loader,wire_length_um,149303
 smem,bench_cycles_per_100_tiles,334.6
 smem,bench_latency_cycles,29
 smem,bench_peak_cycles_per_100_tiles,400
