@@ -39,15 +39,15 @@ smem,bench_latency_cycles,29
 smem,bench_peak_cycles_per_100_tiles,400
 smem,bench_window_end_ns,3946.9
 smem,bench_window_start_ns,1217.9
-smem,cell_area_um2,6134.04
+smem,cell_area_um2,6210.86
 smem,core_area_um2,53538.4
 smem,die_area_um2,54083
 smem,excepted_endpoints,0
 smem,exceptions,4
-smem,hold_slack_ns,0.005844
+smem,hold_slack_ns,0.013887
 smem,period_ns,1.0667
-smem,power_mw,142.236
-smem,setup_slack_ns,0.097607
+smem,power_mw,142.22
+smem,setup_slack_ns,0.102564
 smem,synth_cells,34087
 smem,timed_endpoints,30606
-smem,wire_length_um,834980
+smem,wire_length_um,850055
