@@ -4,19 +4,19 @@ glu,bench_latency_cycles,29
 glu,bench_peak_cycles_per_100_tiles,400
 glu,bench_window_end_ns,3946.9
 glu,bench_window_start_ns,1217.9
-glu,cell_area_um2,2927.62
+glu,cell_area_um2,2926.35
 glu,core_area_um2,34058.2
 glu,die_area_um2,89280.7
 glu,excepted_endpoints,598
 glu,exceptions,16
-glu,hold_slack_ns,0.013385
+glu,hold_slack_ns,0.012541
 glu,max_delays_ns,1
 glu,period_ns,1.0667
-glu,power_mw,177.285
-glu,setup_slack_ns,0.075105
-glu,synth_cells,8824
+glu,power_mw,177.325
+glu,setup_slack_ns,0.088935
+glu,synth_cells,8820
 glu,timed_endpoints,24632
-glu,wire_length_um,348357
+glu,wire_length_um,347505
 loader,bench_cycles_per_100_tiles,334.6
 loader,bench_latency_cycles,29
 loader,bench_peak_cycles_per_100_tiles,400
