@@ -9,13 +9,13 @@ fabric, the clocks, the resets and scan connect on the south edge. The ports and
 registers are specified in :doc:`interface`, and the floorplan, clock tree and
 power grid in :doc:`plan`.
 
-The figures below come from the final layouts and their whole sign-off runs,
-which gave SIGNOFF PASS at every level: the LOADER and SMEM partitions of run R3
-(commit 29ba6a7; their flow has not changed since) and the top of run T4 (commit
-1dab4a8), signed off again from a clean clone in run R4 (see the table of runs).
-T4 differs from the top of run T3 only in the hold cells that it trims after
-routing, so its pins, clock tree, grid, scan chains and pass-through bus are those
-of T3. Every table that rests on the top's layout names its run in its title.
+The figures below come from the final layouts of all three levels, rebuilt from
+a clean clone of commit 280929e and signed off in run R6 (see the table of
+runs); their pins, partition origins and supply grid are those of runs T3 and
+R3, their scan chains have the same lengths, and the layouts differ from R4's in
+the partition budgets, the partitions' ECO on their extracted routes and the
+top's layout timed at those budgets (run B2). Every table that rests on a layout
+names its run in its title.
 
 Pins
 ====
@@ -29,7 +29,7 @@ Coordinates are in um from the die's lower left corner, y on the west edge and x
 on the north and south edges. The pitch is the usual distance between pins of
 one layer.
 
-.. list-table:: Pins of the top (T4)
+.. list-table:: Pins of the top (R6, as since T3)
    :header-rows: 1
    :widths: 8 40 10 18 12 12
 
@@ -122,7 +122,7 @@ Partitions
 All five partitions are placed R0. The die coordinates of a partition pin are
 its origin below plus its own coordinates in the next table.
 
-.. list-table:: Partition origins (T4)
+.. list-table:: Partition origins (R6, as since T3)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -149,7 +149,7 @@ The LOADER is 81.27 by 69.12 um and SMEM 153.85 by 351.54 um. Every partition
 pin is on M4 or M6, and SMEM has all its pins on its west edge. Ranges are y in
 the partition's own coordinates.
 
-.. list-table:: Partition pins (R3)
+.. list-table:: Partition pins (R6, as since R3)
    :header-rows: 1
    :widths: 12 8 44 16 12 8
 
@@ -289,7 +289,7 @@ The mean arrivals are those that sign-off measured (figures
 ``clock_arrival_*``). They are the same in both modes. The partitions' arrivals
 count from their own ``clk`` pin and serve their pin budgets.
 
-.. list-table:: Mean clock arrival at the port registers (T4 for the top, R3 for the partitions)
+.. list-table:: Mean clock arrival at the port registers (R6)
    :header-rows: 1
    :widths: 22 16 12 12 12 26
 
@@ -301,32 +301,32 @@ count from their own ``clk`` pin and serve their pin budgets.
      - Port registers, furthest from the mean at SS
    * - top
      - ``core_clk``
-     - 356.1 ps
-     - 276.4 ps
-     - 231.7 ps
-     - 1,616, 9.6 ps
+     - 362.4 ps
+     - 281.8 ps
+     - 236.7 ps
+     - 1,616, 6.0 ps
    * - top
      - ``fab_clk``
-     - 78.7 ps
-     - 56.9 ps
-     - 45.6 ps
-     - 99, 1.5 ps
+     - 78.3 ps
+     - 56.7 ps
+     - 45.4 ps
+     - 99, 1.2 ps
    * - LOADER
      - ``clk``
-     - 162.1 ps
-     - 118.2 ps
-     - 94.7 ps
-     - 1,135, 3.1 ps
+     - 155.8 ps
+     - 113.4 ps
+     - 91.0 ps
+     - 1,135, 5.5 ps
    * - SMEM
      - ``clk``
-     - 198.4 ps
-     - 148.1 ps
-     - 120.7 ps
-     - 2,339, 16.2 ps
+     - 222.0 ps
+     - 167.9 ps
+     - 138.3 ps
+     - 2,339, 9.1 ps
 
 For example, an ``idxN_row`` bit must reach its pin at most 420 ps after the
-clock edge reaches the GLU's port registers, which at SS is 356.1 + 420 =
-776.1 ps after the edge at ``clk``.
+clock edge reaches the GLU's port registers, which at SS is 362.4 + 420 =
+782.4 ps after the edge at ``clk``.
 
 Partition port budgets at the four placements
 =============================================
@@ -338,7 +338,7 @@ this is the arrival at the pin, and at an output the time that the top needs aft
 counted from the mean clock arrival at that instance's registers, at SS for setup and at FF for
 hold. The worst margin by pin group is below; a negative margin is a budget that does not hold.
 
-.. list-table:: Worst port budget margin by pin group, in ps (run B1, layouts of commit 1dab4a8)
+.. list-table:: Worst port budget margin by pin group, in ps (run R6, layouts of commit 280929e)
    :header-rows: 1
 
    * - Side
@@ -353,348 +353,348 @@ hold. The worst margin by pin group is below; a negative margin is a budget that
      - index
      - u_loader0
      - 195
-     - -74.3
-     - 18.6
-     - 395.7
-     - 18.6
+     - 58.9
+     - 27.6
+     - 384.7
+     - 27.6
    * - LOADER
      - index
      - u_loader1
      - 195
-     - -74.4
-     - 19.9
-     - 395.6
-     - 19.9
+     - 53.5
+     - 23.9
+     - 408.1
+     - 23.9
    * - LOADER
      - index
      - u_loader2
      - 195
-     - -72.6
-     - 14.0
-     - 397.4
-     - 14.0
-   * - LOADER
-     - index
-     - u_loader3
-     - 195
-     - -75.3
-     - 15.3
-     - 394.7
-     - 15.3
-   * - LOADER
-     - tile
-     - u_loader0
-     - 516
-     - -136.3
-     - 14.5
-     - 333.7
-     - 14.5
-   * - LOADER
-     - tile
-     - u_loader1
-     - 516
-     - -113.7
-     - 7.6
-     - 356.3
-     - 7.6
-   * - LOADER
-     - tile
-     - u_loader2
-     - 516
-     - -138.3
-     - -1.9
-     - 331.7
-     - -1.9
-   * - LOADER
-     - tile
-     - u_loader3
-     - 516
-     - -146.4
-     - -0.7
-     - 323.6
-     - -0.7
-   * - LOADER
-     - request
-     - u_loader0
-     - 233
-     - -262.9
-     - -14.8
-     - 2437.2
-     - -14.8
-   * - LOADER
-     - request
-     - u_loader1
-     - 233
-     - -222.6
-     - -12.1
-     - 2477.4
-     - -12.1
-   * - LOADER
-     - request
-     - u_loader2
-     - 233
-     - -364.4
-     - -15.9
-     - 2335.6
-     - -15.9
-   * - LOADER
-     - request
-     - u_loader3
-     - 233
-     - -92.5
-     - -12.9
-     - 2607.5
-     - -12.9
-   * - LOADER
-     - credit
-     - u_loader0
-     - 1
-     - 138.9
-     - 74.9
-     - 2838.9
-     - 74.9
-   * - LOADER
-     - credit
-     - u_loader1
-     - 1
-     - 160.4
-     - 62.9
-     - 2860.4
-     - 62.9
-   * - LOADER
-     - credit
-     - u_loader2
-     - 1
-     - 172.5
-     - 59.3
-     - 2872.5
-     - 59.3
-   * - LOADER
-     - credit
-     - u_loader3
-     - 1
-     - 163.7
-     - 61.3
-     - 2863.7
-     - 61.3
-   * - LOADER
-     - return
-     - u_loader0
-     - 146
-     - 143.6
-     - 60.0
-     - 2843.6
-     - 60.0
-   * - LOADER
-     - return
-     - u_loader1
-     - 146
-     - 158.8
-     - 56.7
-     - 2858.8
-     - 56.7
-   * - LOADER
-     - return
-     - u_loader2
-     - 146
-     - 150.3
-     - 52.5
-     - 2850.3
-     - 52.5
-   * - LOADER
-     - return
-     - u_loader3
-     - 146
-     - 136.4
-     - 58.2
-     - 2836.4
-     - 58.2
-   * - LOADER
-     - cfg/status/reset
-     - u_loader0
-     - 4
-     - -2.8
-     - 16.2
-     - 2477.4
-     - 16.2
-   * - LOADER
-     - cfg/status/reset
-     - u_loader1
-     - 4
-     - 69.1
-     - -4.1
-     - 2526.2
-     - -4.1
-   * - LOADER
-     - cfg/status/reset
-     - u_loader2
-     - 4
-     - 62.4
-     - -0.2
-     - 2535.2
-     - -0.2
-   * - LOADER
-     - cfg/status/reset
-     - u_loader3
-     - 4
-     - 72.5
      - 23.4
-     - 2522.5
-     - 23.4
+     - 28.9
+     - 328.4
+     - 28.9
+   * - LOADER
+     - index
+     - u_loader3
+     - 195
+     - 56.8
+     - 21.3
+     - 400.5
+     - 21.3
+   * - LOADER
+     - tile
+     - u_loader0
+     - 516
+     - 49.1
+     - 30.0
+     - 360.3
+     - 30.0
+   * - LOADER
+     - tile
+     - u_loader1
+     - 516
+     - 43.8
+     - 32.9
+     - 365.7
+     - 32.9
+   * - LOADER
+     - tile
+     - u_loader2
+     - 516
+     - 47.2
+     - 28.6
+     - 377.1
+     - 28.6
+   * - LOADER
+     - tile
+     - u_loader3
+     - 516
+     - 47.0
+     - 28.6
+     - 388.3
+     - 28.6
+   * - LOADER
+     - request
+     - u_loader0
+     - 233
+     - 139.0
+     - 19.5
+     - 2419.0
+     - 19.5
+   * - LOADER
+     - request
+     - u_loader1
+     - 233
+     - 160.2
+     - 19.9
+     - 2440.2
+     - 19.9
+   * - LOADER
+     - request
+     - u_loader2
+     - 233
+     - 93.2
+     - 20.6
+     - 2373.2
+     - 20.6
+   * - LOADER
+     - request
+     - u_loader3
+     - 233
+     - 152.8
+     - 18.8
+     - 2432.8
+     - 18.8
+   * - LOADER
+     - credit
+     - u_loader0
+     - 1
+     - 160.0
+     - 65.4
+     - 2860.0
+     - 65.4
+   * - LOADER
+     - credit
+     - u_loader1
+     - 1
+     - 161.6
+     - 63.5
+     - 2861.6
+     - 63.5
+   * - LOADER
+     - credit
+     - u_loader2
+     - 1
+     - 170.4
+     - 60.8
+     - 2870.4
+     - 60.8
+   * - LOADER
+     - credit
+     - u_loader3
+     - 1
+     - 159.5
+     - 64.7
+     - 2859.5
+     - 64.7
+   * - LOADER
+     - return
+     - u_loader0
+     - 146
+     - 133.4
+     - 62.8
+     - 2833.4
+     - 62.8
+   * - LOADER
+     - return
+     - u_loader1
+     - 146
+     - 153.3
+     - 60.6
+     - 2853.3
+     - 60.6
+   * - LOADER
+     - return
+     - u_loader2
+     - 146
+     - 161.7
+     - 57.0
+     - 2861.7
+     - 57.0
+   * - LOADER
+     - return
+     - u_loader3
+     - 146
+     - 139.4
+     - 62.0
+     - 2839.4
+     - 62.0
+   * - LOADER
+     - cfg/status/reset
+     - u_loader0
+     - 4
+     - 89.9
+     - 51.2
+     - 2569.3
+     - 51.2
+   * - LOADER
+     - cfg/status/reset
+     - u_loader1
+     - 4
+     - 29.1
+     - 26.0
+     - 2584.8
+     - 26.0
+   * - LOADER
+     - cfg/status/reset
+     - u_loader2
+     - 4
+     - 79.7
+     - 27.4
+     - 2610.0
+     - 27.4
+   * - LOADER
+     - cfg/status/reset
+     - u_loader3
+     - 4
+     - 129.2
+     - 21.6
+     - 2617.0
+     - 21.6
    * - LOADER
      - scan
      - u_loader0
      - 10
-     - -298.3
-     - 154.8
-     - 18.4
-     - 154.8
+     - 101.9
+     - 112.2
+     - 68.6
+     - 112.2
    * - LOADER
      - scan
      - u_loader1
      - 10
-     - -166.2
-     - 116.3
-     - 150.5
-     - 116.3
+     - 154.4
+     - 105.6
+     - 121.1
+     - 105.6
    * - LOADER
      - scan
      - u_loader2
      - 10
-     - -77.4
-     - 61.5
-     - 239.3
-     - 61.5
+     - 263.5
+     - 67.2
+     - 230.2
+     - 67.2
    * - LOADER
      - scan
      - u_loader3
      - 10
-     - -13.6
-     - 28.2
-     - 303.1
-     - 28.2
+     - 371.9
+     - 35.1
+     - 338.6
+     - 35.1
    * - SMEM
      - request
      - band 0
      - 233
-     - 62.5
-     - 46.4
-     - 2762.5
-     - 46.4
+     - 106.8
+     - 31.9
+     - 2806.8
+     - 31.9
    * - SMEM
      - request
      - band 1
      - 233
-     - 157.4
-     - 38.5
-     - 2857.4
-     - 38.5
+     - 208.5
+     - 16.4
+     - 2908.5
+     - 16.4
    * - SMEM
      - request
      - band 2
      - 233
-     - 182.0
-     - 31.0
-     - 2882.0
-     - 31.0
+     - 185.3
+     - 15.7
+     - 2885.3
+     - 15.7
    * - SMEM
      - request
      - band 3
      - 233
-     - 148.6
-     - 40.1
-     - 2848.6
-     - 40.1
+     - 183.7
+     - 20.6
+     - 2883.7
+     - 20.6
    * - SMEM
      - credit
      - band 0
      - 1
-     - 203.9
-     - 0.6
-     - 2903.9
-     - 0.6
+     - 172.0
+     - 38.9
+     - 2872.0
+     - 38.9
    * - SMEM
      - credit
      - band 1
      - 1
-     - 165.4
-     - 22.1
-     - 2865.4
-     - 22.1
+     - 170.8
+     - 43.6
+     - 2870.8
+     - 43.6
    * - SMEM
      - credit
      - band 2
      - 1
-     - 196.3
-     - 8.1
-     - 2896.3
-     - 8.1
+     - 191.0
+     - 52.2
+     - 2891.0
+     - 52.2
    * - SMEM
      - credit
      - band 3
      - 1
-     - 205.1
-     - 3.2
-     - 2905.1
-     - 3.2
+     - 171.4
+     - 40.0
+     - 2871.4
+     - 40.0
    * - SMEM
      - return
      - band 0
      - 146
-     - -328.1
-     - -5.9
-     - 2371.8
-     - -5.9
+     - 44.4
+     - 34.0
+     - 2508.8
+     - 34.0
    * - SMEM
      - return
      - band 1
      - 146
-     - -176.9
-     - -4.0
-     - 2523.1
-     - -4.0
+     - 75.5
+     - 36.2
+     - 2450.1
+     - 36.2
    * - SMEM
      - return
      - band 2
      - 146
-     - -179.6
-     - 4.2
-     - 2520.4
-     - 4.2
+     - 103.1
+     - 41.7
+     - 2505.8
+     - 41.7
    * - SMEM
      - return
      - band 3
      - 146
-     - -145.7
-     - -4.6
-     - 2554.3
-     - -4.6
+     - 68.3
+     - 33.9
+     - 2472.8
+     - 33.9
    * - SMEM
      - fill
      - u_smem
      - 523
-     - -26.5
-     - 43.8
-     - 2673.5
-     - 43.8
+     - 118.1
+     - 27.1
+     - 2758.1
+     - 27.1
    * - SMEM
      - cfg/status/reset
      - u_smem
      - 2
-     - 144.8
-     - 56.2
-     - 2678.7
-     - 56.2
+     - 176.3
+     - 36.6
+     - 2626.3
+     - 36.6
    * - SMEM
      - scan
      - u_smem
      - 10
-     - -83.5
-     - 75.0
-     - 233.2
-     - 75.0
+     - 98.7
+     - 61.2
+     - 225.4
+     - 61.2
 
-.. list-table:: SMEM's request, credit and return pins against the LOADER bands, func at SS (run B1, layouts of commit 1dab4a8)
+.. list-table:: SMEM's request, credit and return pins against the LOADER bands, func at SS (run R6, layouts of commit 280929e)
    :header-rows: 1
 
    * - Band
@@ -710,120 +710,124 @@ hold. The worst margin by pin group is below; a negative margin is a budget that
      - credit
      - 1
      - 23.81
-     - 9.9
-     - 20.7
-     - 2.5
-     - 203.9
-     - 138.9
+     - 21.7
+     - 2.2
+     - 1.6
+     - 172.0
+     - 160.0
    * - 0
      - request
      - 233
      - 40.04
-     - 44.9
-     - 15.3
-     - 6.4
-     - 62.5
-     - -262.9
+     - 50.5
+     - 14.4
+     - 7.8
+     - 106.8
+     - 139.0
    * - 0
      - return
      - 146
      - 23.62
-     - 22.7
+     - 27.7
      - 184.9
-     - 54.2
-     - -328.1
-     - 143.6
+     - 51.8
+     - 44.4
+     - 133.4
    * - 1
      - credit
      - 1
      - 1.39
-     - 1.4
-     - 39.4
-     - 3.9
-     - 165.4
-     - 160.4
+     - 9.5
+     - 15.1
+     - 1.1
+     - 170.8
+     - 161.6
    * - 1
      - request
      - 233
      - 1.44
-     - 11.0
-     - 16.9
-     - 1.4
-     - 157.4
-     - -222.6
+     - 10.9
+     - 13.8
+     - 1.2
+     - 208.5
+     - 160.2
    * - 1
      - return
      - 146
      - 1.49
-     - 9.5
-     - 114.6
-     - 21.9
-     - -176.9
-     - 158.8
+     - 9.0
+     - 117.6
+     - 23.2
+     - 75.5
+     - 153.3
    * - 2
      - credit
      - 1
      - 1.44
-     - 7.8
-     - 11.7
-     - 0.9
-     - 196.3
-     - 172.5
+     - 6.5
+     - 5.2
+     - 0.4
+     - 191.0
+     - 170.4
    * - 2
      - request
      - 233
      - 1.49
-     - 10.1
-     - 13.1
-     - 1.4
-     - 182.0
-     - -364.4
+     - 10.7
+     - 12.8
+     - 1.2
+     - 185.3
+     - 93.2
    * - 2
      - return
      - 146
      - 1.47
-     - 9.9
-     - 59.1
-     - 7.1
-     - -179.6
-     - 150.3
+     - 8.8
+     - 52.0
+     - 6.3
+     - 103.1
+     - 161.7
    * - 3
      - credit
      - 1
      - 4.51
-     - 8.5
-     - 17.1
-     - 1.7
-     - 205.1
-     - 163.7
+     - 7.1
+     - 14.4
+     - 1.2
+     - 171.4
+     - 159.5
    * - 3
      - request
      - 233
      - 4.61
-     - 13.9
-     - 15.2
-     - 2.1
-     - 148.6
-     - -92.5
+     - 13.8
+     - 15.7
+     - 2.0
+     - 183.7
+     - 152.8
    * - 3
      - return
      - 146
      - 4.56
-     - 13.4
-     - 122.4
-     - 23.6
-     - -145.7
-     - 136.4
+     - 11.4
+     - 128.7
+     - 31.3
+     - 68.3
+     - 139.4
 
-The budgets of the data bits at the stations hold at every placement with 60 to 180 ps to
-spare, and SMEM's bands, which lie up to 4.6 um off the LOADER bands at bands 1 to 3, cost
-1 to 2 ps of wire there. Band 0 lies below the fill pins and up to 40 um off its LOADER, and
-has the least margin of the four. The budgets that do not hold are listed as an open item:
-the valid bits of the request and return stations, which load their data registers through an
-enable tree, the tile and index pins, whose port buffers and repeaters take more than the
-30 ps allowed, the scan pins in the func mode, SMEM's fill pins by 27 ps and one
-``cfg_enable``. Output hold misses by up to 16 ps when the top's clock spread at the partition
-pin is charged. Flat timing of both levels passes at SS and FF in both modes.
+Every budget holds at all four placements in both modes, at SS and FF. The
+thinnest margins are ``idx_ready`` of ``u_loader2`` (23.4 ps, func at SS), whose
+path runs on through hold cells and the port buffer to the top's ``idx2_ready``
+port, and the hold of SMEM's request pins at band 2 (15.7 ps). The check reads
+the top's constraints against the mean clock arrival at the top's own
+registers, as the top's sign-off does. The data bits at the stations hold
+their budgets by 44 to 209 ps, and SMEM's bands, which lie up to 4.6 um off the
+LOADER bands at bands 1 to 3, cost 1 to 2 ps of wire there. Band 0 lies below
+the fill pins and up to 40 um off its LOADER, and has the least margin of the
+four at the return station. Run B1 found the first budgets short at the
+station valid bits, the index, tile and scan pins, the fill pins, one
+``cfg_enable`` and output hold; run B2 set them from their measurement and
+times the top's layout at them (see :doc:`plan`, Partition port budgets).
 
 Clock entry and tree
 ====================
@@ -835,7 +839,7 @@ scripted H-tree runs up the channel to a root at mid-height and ends at one root
 clock gate for each partition, and the top's own flops get local trees from
 taps of the same tree. Places are the cells' origins in um.
 
-.. list-table:: Core clock tree (T4)
+.. list-table:: Core clock tree (R6)
    :header-rows: 1
    :widths: 40 60
 
@@ -844,36 +848,37 @@ taps of the same tree. Places are the cells' origins in um.
    * - ``clk`` pin
      - M7, x = 92.24 um on the south edge
    * - entry buffer
-     - BUFx16f at (91.69, 7.42)
+     - BUFx16f at (92.12, 7.42)
    * - trunk
-     - up the channel at x = 92.26 um to the root at y = 176.66 um, then
-       74.11 um to each pair of LOADERs and 37.06 um to each tap
+     - up the channel on M7 at x = 91.66 to 92.37 um to the root buffers at
+       y = 176.18 to 177.25 um, then about 74 um to each pair of LOADERs and
+       37 um to each tap (``make htree-report``)
    * - LOADER root clock gates (ICGx2)
      - x = 87.94 um, y = 287.95 (LOADER 0), 213.71, 139.72 and 65.47 um,
        beside each LOADER's ``clk`` pin
    * - SMEM root clock gate (ICGx5)
      - (96.50, 139.72), driving SMEM's ``clk`` pin at y = 176.91 um
    * - tap arrivals at SS (``make clock-targets``)
-     - 147.3 to 159.4 ps, spread 12.1 ps (limit 20 ps)
+     - 155.2 to 158.1 ps, spread 2.9 ps (limit 20 ps)
    * - register clock arrivals at SS (``make clock-targets``, 31,826 clock pins)
-     - 364.4 to 406.8 ps, skew 42.3 ps (limit 100 ps)
+     - 359.2 to 438.0 ps, skew 78.8 ps (limit 100 ps)
    * - insertion delay at SS (``make clock-targets``)
-     - 406.8 ps, the latest register (limit 595 ps)
+     - 438.0 ps, the latest register (limit 595 ps)
    * - mean arrival at the top's port registers (sign-off)
-     - 356.1 ps at SS, 276.4 ps at TT, 231.7 ps at FF
+     - 362.4 ps at SS, 281.8 ps at TT, 236.7 ps at FF
    * - clock slew at TT (sign-off)
-     - 31.5 ps at most (limit 60 ps)
+     - 29.4 ps at most (limit 60 ps)
 
 Balance the chip's clock so that the registers that exchange data with the GLU
 see the edge when the GLU's port registers do, that is at the mean arrival of
-the table (356.1 ps after ``clk`` at SS). The port budgets hold only for that
+the table (362.4 ps after ``clk`` at SS). The port budgets hold only for that
 balance. The tap and register arrivals come from flat timing with the routed
 parasitics of every level, and the mean arrival from sign-off's own extraction
 of the top with the partitions' timing views.
 
 ``hclk`` clocks only the AHB-Lite slave, its registers and the fabric side of
 the crossings, in the south strip, with a local tree. Its mean arrival at the
-port registers is 78.7 ps at SS (T4). It is asynchronous to ``clk``. Both clocks
+port registers is 78.3 ps at SS (R6). It is asynchronous to ``clk``. Both clocks
 run at 100 MHz in scan shift.
 
 Power
@@ -882,7 +887,7 @@ Power
 The top's grid covers the whole block on M7, M8 and M9, and lands on the
 partitions' M6 supply pins. Its supply pins are its M9 straps.
 
-.. list-table:: Supply pins and grid of the top (T4)
+.. list-table:: Supply pins and grid of the top (R6, as since T3)
    :header-rows: 1
    :widths: 22 18 60
 
@@ -916,7 +921,7 @@ than the table shows. The power is that of the workload run at TT, with each
 partition at the power of its own run and 5 mW added for each SRAM. The SRAM
 model has typical views only, so the power and the drop are estimates.
 
-.. list-table:: Static IR drop (T4 for the top, R3 for the partitions)
+.. list-table:: Static IR drop (R6)
    :header-rows: 1
    :widths: 16 16 24 24 20
 
@@ -926,23 +931,23 @@ model has typical views only, so the power and the drop are estimates.
      - VSS drop
      - Limit
    * - top
-     - 177.3 mW
-     - 1.45% (10.2 mV)
-     - 0.94% (6.56 mV)
+     - 177.32 mW
+     - 1.45% (10.20 mV)
+     - 1.01% (7.09 mV)
      - 2.0%
    * - LOADER
-     - 4.26 mW
-     - 0.17% (1.19 mV)
-     - 0.20% (1.41 mV)
+     - 4.28 mW
+     - 0.16% (1.14 mV)
+     - 0.16% (1.10 mV)
      - 1.0%
    * - SMEM
-     - 142.2 mW
-     - 0.29% (2.02 mV)
-     - 0.31% (2.20 mV)
+     - 142.22 mW
+     - 0.50% (3.53 mV)
+     - 0.53% (3.69 mV)
      - 1.0%
 
-The drops of the two levels add. The worst sum, 1.45% at the top and 0.31% in
-SMEM, is 1.77% against the limit of 3%.
+The drops of the two levels add. The worst sum, 1.45% at the top and 0.53% in
+SMEM, is 1.98% against the limit of 3%.
 
 Resets
 ======
@@ -1008,7 +1013,7 @@ Crossings
 
 Every port belongs to one clock, as the budget table shows, except ``rst_n``.
 The reset synchronizer and both handshakes lie in the south strip. Sign-off of
-the top (T4) found the crossings below in the functional mode and no other. It
+the top (R6) found the crossings below in the functional mode and no other. It
 does not search the shift mode, in which only the chains shift.
 
 .. list-table::
@@ -1046,9 +1051,9 @@ Scan
 Both clock domains have full scan, and the chains stay inside their level. The
 lengths and inversions below were traced on the final netlists, and the scan
 shift simulation (``make scan-shift``) shifted 160,086 bits through the 23
-chains of the top with no mismatch (T4).
+chains of the top with no mismatch (R6).
 
-.. list-table:: Scan chains (T4 for the top, R3 for the partitions)
+.. list-table:: Scan chains (R6)
    :header-rows: 1
    :widths: 24 22 16 16 22
 
@@ -1096,7 +1101,7 @@ chains of the top with no mismatch (T4).
 A full load takes 1,647 shift cycles. The kit's scan flops (SDFHx1 to SDFHx4)
 have only an inverted output, so every flop in a chain inverts, and a chain
 with an odd number of flops inverts as a whole. Some chains also pass through
-inverters, an even number on each (up to 770), which the trace counts. A flop
+inverters, an even number on each (up to 742), which the trace counts. A flop
 therefore holds its bit of the ``scan_in`` stream inverted once for every flop
 and inverter ahead of it, and a pattern tool must take that polarity from the
 netlist.
@@ -1119,7 +1124,7 @@ north and south sides, because no other stations fit into the two cycles. The
 stations have no reset and no enable and run on the ungated clock, so the bus
 passes during and across either reset.
 
-.. list-table:: Pass-through path of each bit (T4)
+.. list-table:: Pass-through path of each bit (R6)
    :header-rows: 1
    :widths: 28 22 50
 
@@ -1130,28 +1135,30 @@ passes during and across either reset.
      -
      - north edge, x = 1.07 to 50.00 um (input delay 375 ps)
    * - station 1 (``tex_north_q``), cycle 1
-     - SDFHx1 to SDFHx3
+     - SDFHx1 to SDFHx4
      - north strip, y = 348.0 to 352.4 um
    * - driver
      - BUFx12f
-     - north strip beside station 1, y = 337.2 to 347.8 um
+     - north strip beside station 1, y = 338.3 to 347.8 um
    * - repeater for the middle stretch
      - BUFx8
-     - gap between LOADER 0 and LOADER 1, y = 246.8 to 253.3 um
+     - gap between LOADER 0 and LOADER 1 and the channel beside it,
+       y = 246.8 to 253.8 um
    * - repeater
      - BUFx4f
-     - gap between LOADER 2 and LOADER 3, y = 99.4 to 105.6 um
+     - gap between LOADER 2 and LOADER 3 and the channel beside it,
+       y = 99.6 to 105.8 um
    * - station 2 (``tex_south_q``), cycle 2
      - SDFHx1 to SDFHx4
-     - south strip, y = 1.9 to 7.0 um
+     - south strip, y = 2.4 to 7.0 um
    * - ``tex_out`` pin
      -
      - south edge, x = 1.07 to 56.27 um (output delay 375 ps)
 
 From the driver to station 2 every bit is routed on M7 over the LOADER column,
 about 320 um, and the flow keeps repair off these nets. The worst slew of the
-top at SS, 0.247 ns against the limit of 0.32 ns, is at the input of a BUFx4f
-repeater of the bus (sign-off, R4).
+top at SS, 0.244 ns against the limit of 0.32 ns, is at the input of a BUFx4f
+repeater of the bus (sign-off, R6).
 
 Routing over the block
 ======================
@@ -1160,5 +1167,5 @@ Route no chip signal over the GLU. The partitions use M1 to M6, the top routes
 its signals on M2 to M7 and crosses the partitions on M7 alone (the
 pass-through bus over the LOADER column), and M8 and M9 carry only the grid,
 over the whole outline. Sign-off of the top found no signal wire above M7 and
-no supply wire above M9 (T4). Connect the chip's power grid to the M9 straps as
+no supply wire above M9 (R6). Connect the chip's power grid to the M9 straps as
 stated under Power.

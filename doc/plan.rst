@@ -31,7 +31,7 @@ Levels and sizes
      - 1
      - 8,000
      - 9,337
-     - 20,078
+     - 19,644
      - port buffers, request, credit and return stations, pass-through
        stations, fill register, AHB-Lite registers, crossings, reset
        synchronizer, root clock gates
@@ -40,7 +40,7 @@ Levels and sizes
      - ``u_loader0`` to ``u_loader3``
      - 21,000 each
      - 15,206 each
-     - 17,574 each
+     - 17,692 each
      - input register, duplicate finder, request register, credit counters,
        two 2,048-bit flop tile buffers, tile output
    * - SMEM
@@ -48,7 +48,7 @@ Levels and sizes
      - ``u_smem``
      - 20,000
      - 34,087
-     - 42,169
+     - 42,257
      - staging registers, four 8-entry pending sets, 16 bank arbiters, 16
        banks of ``fakeram_256x128``, return crossbar, fill path
    * - total
@@ -56,14 +56,18 @@ Levels and sizes
      -
      - 112,000
      - 104,248
-     - 132,543
+     - 132,669
      -
 
 Cell counts exclude the 16 SRAM macros. The synthesized counts are those of the
-first synthesis at ``LANES = 4``, before scan insertion. The placed counts
-include the taps and the buffers of placement repair, and the top's own count
-includes about 4,555 port buffers. The placed total lies above the planned
-112,000, mostly in SMEM and in the top's port buffers.
+first synthesis at ``LANES = 4``, before scan insertion (run S1). The placed
+counts are those of step B2h of run B2 after placement (``make place``), whose
+layouts run R6 rebuilt byte for byte; they include the taps and the buffers of
+placement repair, and the top's own count includes about 4,555 port buffers.
+Routing adds the clock trees, hold cells and repair: the levels route to 20,766
+cells a LOADER, 44,529 in SMEM and 22,586 in the top, 150,179 in all (B2h and
+R6). The placed total lies above the planned 112,000, mostly in SMEM and in the
+top's port buffers.
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``glu_sram_256x128``, ``glu_clock_gate``, ``glu_sync`` and
@@ -903,9 +907,10 @@ margin, as the table gives:
      -
      - from a ``glu`` register on the ungated clock
    * - ``cfg_enable`` (LOADER)
-     - 340 ps
+     - 300 ps
      -
-     - from the south strip to the upper LOADER (303 ps in run B1)
+     - from the south strip to the upper LOADER (303 ps in run B1, 275 ps
+       in run B2 with the top's layout timed at 340 ps)
    * - ``stat_tile`` (LOADER)
      -
      - 300 / -10 ps
@@ -922,10 +927,9 @@ margin, as the table gives:
        strip (up to 105 ps in run B1)
    * - LOADER ``idx_ready``
      -
-     - 575 / 0 ps
-     - top budget of 420 ps plus 155 ps: up to 105 ps in run B1, and flat
-       timing reads the path to the top's port up to 22 ps later than the
-       top alone (run B2)
+     - 615 / 0 ps
+     - top budget of 420 ps plus 195 ps: the port buffer and the hold cells
+       that the top puts ahead of its port took up to 164 ps (run B2)
    * - LOADER ``tile_valid``, ``tile_beat*``, ``tile_data*``
      -
      - 680 / -40 ps
@@ -935,9 +939,8 @@ margin, as the table gives:
    * - LOADER ``tile_credit``
      - 560 ps
      -
-     - top budget of 470 ps plus 90 ps: the port buffer and wire, and flat
-       timing reads paths from the top's ports up to 25 ps later than the
-       top alone (run B2)
+     - top budget of 470 ps plus 90 ps for the port buffer and wire (up to
+       85 ps in run B2)
    * - ``scan_in``, ``scan_out`` (LOADER)
      - 800 ps
      - 800 / 0 ps
@@ -958,7 +961,7 @@ margin, as the table gives:
 
 Every minimum input delay, and every minimum output delay not named, is 0 ps.
 ``cfg_enable`` reaches ``idx_ready`` through one AND gate, so that path has
-1066.7 - 28 - 340 - 575 = 123.7 ps inside the LOADER. ``busy`` leaves
+1066.7 - 28 - 300 - 615 = 123.7 ps inside the LOADER. ``busy`` leaves
 1066.7 - 28 - 550 = 488.7 ps inside the partition. The budgets hold at all four
 placements only as ``make port-budgets`` shows them, on the final layouts.
 

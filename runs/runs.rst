@@ -229,7 +229,7 @@ The records next to this file give the causes and fixes.
      - 0
      - 0 (router)
      - 2,928 (own cells)
-   * - B2 (:doc:`b1_port_budgets`)
+   * - B1 first fix (:doc:`b1_port_budgets`)
      - 5c6c6c3, budgets changed
      - loader, smem, glu
      - detailed route of the top, failed
@@ -289,3 +289,73 @@ The records next to this file give the causes and fixes.
      - n/a
      - n/a
      - n/a
+   * - B2 (:doc:`b2_port_budgets`)
+     - 677fc49 to f9ed878
+     - loader, smem, glu
+     - eight rebuilds to GDS, budgets fixed at their cause; port budget check passes in the last
+     - +1.4 (budget margin)
+     - n/a
+     - +10.0 (budget margin, FF)
+     - 0
+     - 0
+     - n/a
+   * - R5 (:doc:`b2_port_budgets`)
+     - 4cf1a4f
+     - loader
+     - clean-clone make signoff, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 3,609
+   * - R5
+     - 4cf1a4f
+     - smem
+     - clean-clone make signoff, SIGNOFF FAIL (one slew of 340 ps against 320 ps)
+     - +102.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 6,204
+   * - R5
+     - 4cf1a4f
+     - glu
+     - clean-clone make signoff, SIGNOFF FAIL (levels: SMEM's report failed)
+     - +56.5
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 2,885 (own cells)
+   * - R6 (:doc:`r6_release`)
+     - 280929e
+     - loader
+     - clean-clone make signoff, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 3,618
+   * - R6
+     - 280929e
+     - smem
+     - clean-clone make signoff, SIGNOFF PASS
+     - +102.6
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 6,211
+   * - R6
+     - 280929e
+     - glu
+     - clean-clone make signoff, SIGNOFF PASS
+     - +88.9
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 2,926 (own cells)

@@ -7,45 +7,43 @@ memory, and sends each tensor core a 16-row tile as four 512-bit beats, row-majo
 four hardened LOADER partitions (`glu_loader`) and one SMEM partition (`glu_smem`, 16 SRAMs of
 256 x 128 bits).
 
-![The top level, 252.61 x 353.43 um, from `make pictures` on the final layout of run T4 (commit 1dab4a8): the four LOADERs stacked on the west between the north and south strips, SMEM with its 16 SRAMs on the east, the H-tree in the 12 um channel with its root clock gates and taps, and the pass-through repeaters in the LOADER gaps](doc/floorplan_glu.png)
+![The top level, 252.61 x 353.43 um, from `make pictures` on the final layout of run B2 (step B2h, commit f9ed878, rebuilt byte for byte in run R6): the four LOADERs stacked on the west between the north and south strips, SMEM with its 16 SRAMs on the east, the H-tree in the 12 um channel with its root clock gates and taps, and the pass-through repeaters in the LOADER gaps](doc/floorplan_glu.png)
 
-This is release 1.0 ([doc/release.rst](doc/release.rst)). The design is **not signed off**:
-`make signoff` on a clean clone of commit d702279 rebuilt every level to GDS in 89 minutes,
-gave SIGNOFF PASS in the whole runs of loader, smem and glu (run R4), and passed 14 of its 15
-steps (the three whole runs, six project checks and six selftests). The failing step is the
-partition port budget check, which stands as an open item in `signoff/pending`: some partition
-budgets do not hold at the four LOADER placements (run B1), although flat timing across both
-levels passes. The RTL is frozen at
-the RTL of commit bbcfdfa (see the specification's RTL freeze section).
+This is release 1.0 ([doc/release.rst](doc/release.rst)). `make signoff` on a clean clone of
+commit 280929e rebuilt every level to GDS and gave SIGNOFF PASS in the whole runs of loader, smem
+and glu (run R6), and all 15 of its steps passed (the three whole runs, six project checks
+and six selftests), the partition port budget check among them: every partition pin holds its
+budget at the four LOADER placements (run B2). `signoff/pending` lists nothing. The RTL is
+frozen at the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R4, d702279 |
-| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R4 |
-| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R4 |
-| Coverage, lines and branches | 90% | 100% at every level | R4 whole runs |
-| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R4 whole runs |
-| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +84.3 / +10.6, smem +97.6 / +5.8, glu +75.1 / +13.4 ps | R4 |
-| Setup / hold flat across the levels, extracted | 0 ps | +75.5 ps (SS) / +9.6 ps (FF), func; shift passes | `make flat-timing`, T4, 1dab4a8 |
-| Clock tap arrivals at SS | within 20 ps | 12.1 ps | `make clock-targets`, T4 |
-| Insertion delay at SS | 595 ps | 406.8 ps | `make clock-targets`, T4 |
-| Skew across the block at SS | 100 ps | 42.4 ps | `make clock-targets`, T4 |
-| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.20%, smem 0.31% | R4 |
-| DRC and LVS | no error beyond a stock block's | pass at every level | R4 |
-| DRC windows, union of four further seeds | about two thirds of each die | **loader 98.4%, smem 42.2% (54.2% with eight seeds), glu 40.8%**; no marker | `make drc-seeds`, D1, 5c6c6c3 |
-| Hold buffers | under 8% of cell area | loader 4.43%, smem 1.61%, glu 6.11% (whole block 3.90%) | `make targets`, T4 |
-| SLVT share of cells | at most 28% | loader 1.40%, smem 1.76%, glu 0.89% | `make targets`, T4 |
-| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 65.6% / 53.9% routed | `make targets`, T4 |
-| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, T4 |
-| Partition port budgets at the four placements | every pin within its budget | **not met**: up to 364.4 ps over in setup, 15.9 ps short in hold | `make port-budgets`, B1, 5c6c6c3 |
-| Placed cells | about 112,000 | 144,696 routed (synthesized 104,248) | T4, S1 |
+| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6, 280929e |
+| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 |
+| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 |
+| Coverage, lines and branches | 90% | 100% at every level | R6 whole runs |
+| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 whole runs |
+| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 |
+| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 |
+| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 |
+| Insertion delay at SS | 595 ps | 438.0 ps | `make clock-targets`, R6 |
+| Skew across the block at SS | 100 ps | 78.8 ps | `make clock-targets`, R6 |
+| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 |
+| DRC and LVS | no error beyond a stock block's | pass at every level | R6 |
+| DRC windows, union of four further seeds | about two thirds of each die | **loader 98.4%, smem 42.2% (54.2% with eight seeds), glu 40.8%** on the layouts of R4; no marker; not repeated on R6's layouts | `make drc-seeds`, D1, 5c6c6c3 |
+| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 |
+| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 |
+| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 |
+| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 |
+| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) |
+| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 |
 
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
-the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R4 is the
-clean-clone `make signoff` of commit d702279; its DEFs and views are byte for byte those of run T4
-(partitions as in run R3).
+the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R6 is the
+clean-clone `make signoff` of commit 280929e; its DEFs and views are byte for byte those of step
+B2h of run B2, and the committed views equal its rebuild.
 
 Limits of these figures:
 
@@ -57,12 +55,13 @@ Limits of these figures:
   LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The scan shift simulation runs without delays; shift timing is covered by the shift mode of
   the timing checks and of flat timing.
-- The port budget check charges the top's 20 ps clock spread at a partition pin to the output
-  hold budgets; without that charge the hold misses would pass.
+- The port budget check charges the top's clock spread at a partition pin (up to 31 ps) to
+  every budget, and reads the top's port budgets from the mean of the top's own registers; the
+  top's layout is timed at the budgets by fixed arcs (see runs/b2_port_budgets.rst).
 
 ## Pictures
 
-`make pictures` draws these from the final databases of runs R3 and T4:
+`make pictures` draws these from the final databases of step B2h of run B2, which run R6 rebuilt:
 
 - [doc/floorplan_glu.png](doc/floorplan_glu.png): the top, with the partition outlines, the
   strips, the channel, the port groups, the H-tree with its taps and root clock gates, and the
