@@ -3,11 +3,14 @@ Release 1.0
 ===========
 
 Release 1.0 of the GLU is the RTL of commit bbcfdfa (frozen) laid out by the flow of commit
-d702279. ``make signoff`` on a clean clone of that commit rebuilds the three levels to GDS
-with their views, runs the whole sign-off of each level and the project's own checks. That run
-(R4 in the table of runs) gave SIGNOFF PASS at loader, smem and glu. One item is open, so the
-design is not signed off: the partition port budgets do not all hold at the four LOADER
-placements.
+280929e. ``make signoff`` on a clean clone of that commit rebuilds the three levels to GDS with
+their views, runs the whole sign-off of each level and the project's own checks. That run (R6 in
+the table of runs) gave SIGNOFF PASS at loader, smem and glu, and every one of its 15 steps
+passed, the partition port budget check among them. ``signoff/pending`` lists nothing.
+``signoff run --release`` then ran at each level on R6's build against R6's recorded figures
+(run R7, from the commits that recorded each level's figures, ea96b75, 9f9eb0f and 6945bfb,
+which differ from 280929e in records and ``signoff/pending`` alone) and gave SIGNOFF PASS at
+loader, smem and glu.
 
 Closed
 ======
@@ -21,61 +24,66 @@ Closed
      - Run and commit
    * - Whole sign-off of every level
      - SIGNOFF PASS at loader, smem and glu
-     - R4, d702279
+     - R6, 280929e
    * - Setup / hold at SS and FF, both modes
-     - loader +84.3 / +10.6 ps, smem +97.6 / +5.8 ps, glu +75.1 / +13.4 ps
-     - R4, d702279
+     - loader +38.5 / +10.7 ps, smem +102.6 / +13.9 ps, glu +88.9 / +12.5 ps
+     - R6, 280929e
+   * - Partition port budgets at the four LOADER placements, both modes
+     - every pin within its budget; least margin 23.4 ps (setup), 15.7 ps (hold)
+     - R6 (``make port-budgets``); B2
    * - Flat setup at SS / hold at FF across both levels
-     - +75.5 / +9.6 ps
-     - T4 (``make flat-timing``), 1dab4a8
+     - +45.9 / +13.0 ps
+     - R6 (``make flat-timing``)
    * - Tap spread / insertion delay / skew at SS
-     - 12.1 / 406.8 / 42.4 ps (limits 20, 595, 100)
-     - T4 (``make clock-targets``), 1dab4a8
+     - 2.9 / 438.0 / 78.8 ps (limits 20, 595, 100)
+     - R6 (``make clock-targets``)
    * - Hold cells, share of cell area
-     - loader 4.43%, smem 1.61%, glu 6.11%, whole block 3.90%
-     - T4 (``make targets``), 1dab4a8
+     - loader 5.95%, smem 2.29%, glu 7.70%, whole block 5.21%
+     - R6 (``make targets``)
    * - SLVT share of cells
-     - loader 1.40%, smem 1.76%, glu 0.89%
-     - T4 (``make targets``), 1dab4a8
+     - loader 1.68%, smem 2.58%, glu 4.76%
+     - R6 (``make targets``)
    * - Scan shift through all 23 chains of the top
      - 160,086 bits, no mismatch or unknown
-     - T4 (``make scan-shift``), 1dab4a8
+     - R6 (``make scan-shift``)
    * - Mutant survivors
      - glu 11 caught by the CSR run; glu 7, glu 91, loader 93, loader 96 and smem 15 change no
        output (``make mutant-compare``)
-     - 2927a7e
+     - R6
    * - DRC beyond the sampled windows
-     - no marker in four further draws at every level; the union covers loader 98.4%, smem 42.2% (54.2% with eight draws), glu 40.8%
-     - D1, d702279
+     - no marker in four further draws at every level on the layouts of R4; the union covers
+       loader 98.4%, smem 42.2% (54.2% with eight draws), glu 40.8%; not repeated on R6's layouts
+     - D1, 5c6c6c3
 
 Open
 ====
 
-The partition port budgets do not all hold (run B1): the valid bits of the request and return
-stations, the LOADER tile and index pins, the scan pins in the func mode, SMEM's fill pins and
-one ``cfg_enable`` take more of the period outside the partition than their budgets give, and
-output hold at the stations misses by up to 16 ps once the top's clock spread at the partition
-pin is charged. Flat timing, which times these paths whole, passes. ``signoff run --release``
-was not used, since this item is open at every level.
+Nothing is open in ``signoff/pending``. Limits of the figures:
 
-The SRAM model has typical timing views only, so paths into the SRAMs, their power and the IR
-drop are estimates. The DRC deck samples windows; the union of four further seeds covers the share of each die given
-above, short of the two thirds aimed at for SMEM and the top (run D1).
+- The SRAM model has typical timing views only, so paths into the SRAMs, their power and the IR
+  drop are estimates.
+- The DRC deck samples windows. The further draws of run D1 ran on the layouts of R4, whose
+  routes differ from R6's, and covered less than the two thirds aimed at for SMEM and the top.
+- The thinnest margins are the port budget of ``idx_ready`` at ``u_loader2`` (23.4 ps), the top's
+  own hold cells (7.70% of its cell area against 8%) and, in the top's layout stages, the
+  budget-timed test pins, which sign-off holds by case analysis (run B2).
 
 Sizes
 =====
 
 The requirements plan about 112,000 cells. At ``LANES = 4`` the three levels synthesize to
-104,248 cells and route to 144,696 (19,877 a LOADER, 43,701 in SMEM, 21,487 in the top). The
-specification's table of levels gives the synthesized and placed counts. Most of the excess lies
-in SMEM, which synthesizes to 34,087 cells against 20,000 planned, and in the top, whose count
-includes a buffer at each of about 4,555 ports, 1,632 buffers of the pass-through bus and 2,294
-hold cells. Routing adds scan, taps, the clock trees and repair to the synthesized counts.
+104,248 cells (run S1) and route to 150,179 (20,766 a LOADER, 44,529 in SMEM, 22,586 in the top;
+run R6). The specification's table of levels gives the synthesized and placed counts. Most of
+the excess lies in SMEM, which synthesizes to 34,087 cells against 20,000 planned, and in the top,
+whose count includes a buffer at each of about 4,555 ports, 1,632 buffers of the pass-through bus
+and 3,083 hold cells. Routing adds scan, taps, the clock trees, hold cells and repair to the
+synthesized counts.
 
 Rebuilding and signing off
 ==========================
 
-On a machine with the installed tools and ``signoff``, run from a clean clone:
+On a machine with the installed tools and ``signoff``, run from a clean clone, with ``CI`` unset
+(sign-off refuses ``--record`` under it):
 
 .. code-block:: sh
 

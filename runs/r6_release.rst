@@ -23,8 +23,13 @@ every step passed:
 
 The final DEFs of every level and the twelve committed views were identical, byte for byte, to
 those of step B2h of run B2 (the ``rebuilt`` check confirmed the views at glu, loader and smem).
-The run's ``--record`` figures are committed in ``runs/signoff.csv``; ``signoff run --release``
-then ran at each level against that record on R6's build (run R7).
+The run's ``--record`` figures are committed in ``runs/signoff.csv``. ``signoff run --release``
+then ran at each level on R6's build against that record (run R7), from the commits that
+recorded each level's figures (ea96b75, 9f9eb0f and 6945bfb, which differ from 280929e in records
+and an empty ``signoff/pending`` alone): SIGNOFF PASS at loader (29 checks passed), smem (30)
+and glu (31), each with its figures within the record. A first ``--release`` run of the loader,
+from commit 25ef641 before R6's figures were recorded, failed its record check against R4's
+figures (setup 38.5 ps recorded as 84.3 ps, wire length 149,300 against 153,560 um).
 
 .. list-table::
    :header-rows: 1

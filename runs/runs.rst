@@ -359,3 +359,33 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - 2,926 (own cells)
+   * - R7 (:doc:`r6_release`)
+     - ea96b75
+     - loader
+     - signoff run --release on R6's build, SIGNOFF PASS (29 checks passed, record included)
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - 0
+     - as R6
+   * - R7
+     - 9f9eb0f
+     - smem
+     - signoff run --release on R6's build, SIGNOFF PASS (30 checks passed, record included)
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - 0
+     - as R6
+   * - R7
+     - 6945bfb
+     - glu
+     - signoff run --release on R6's build, SIGNOFF PASS (31 checks passed, record included)
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - 0
+     - as R6

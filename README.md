@@ -13,7 +13,8 @@ This is release 1.0 ([doc/release.rst](doc/release.rst)). `make signoff` on a cl
 commit 280929e rebuilt every level to GDS and gave SIGNOFF PASS in the whole runs of loader, smem
 and glu (run R6), and all 15 of its steps passed (the three whole runs, six project checks
 and six selftests), the partition port budget check among them: every partition pin holds its
-budget at the four LOADER placements (run B2). `signoff/pending` lists nothing. The RTL is
+budget at the four LOADER placements (run B2). `signoff/pending` lists nothing, and `signoff run
+--release` on R6's build against its recorded figures gave SIGNOFF PASS at every level (run R7). The RTL is
 frozen at the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
 ## Targets and results
