@@ -10,7 +10,10 @@ passed, the partition port budget check among them. ``signoff/pending`` lists no
 ``signoff run --release`` then ran at each level on R6's build against R6's recorded figures
 (run R7, from the commits that recorded each level's figures, ea96b75, 9f9eb0f and 6945bfb,
 which differ from 280929e in records and ``signoff/pending`` alone) and gave SIGNOFF PASS at
-loader, smem and glu.
+loader, smem and glu. Run R8 repeated ``make signoff`` on a clean clone of commit 4f1512d, which
+states this release: it rebuilt R6's DEFs, netlists and views byte for byte, passed all 15 steps
+with each level's figures equal to R6's record, and ``signoff run --release`` on its build gave
+SIGNOFF PASS at every level. Later commits change records, notes and the CI script alone.
 
 Closed
 ======
@@ -24,7 +27,7 @@ Closed
      - Run and commit
    * - Whole sign-off of every level
      - SIGNOFF PASS at loader, smem and glu
-     - R6, 280929e
+     - R6, 280929e; R8, 4f1512d (with ``--release``)
    * - Setup / hold at SS and FF, both modes
      - loader +38.5 / +10.7 ps, smem +102.6 / +13.9 ps, glu +88.9 / +12.5 ps
      - R6, 280929e
@@ -51,9 +54,10 @@ Closed
        output (``make mutant-compare``)
      - R6
    * - DRC beyond the sampled windows
-     - no marker in four further draws at every level on the layouts of R4; the union covers
-       loader 98.4%, smem 42.2% (54.2% with eight draws), glu 40.8%; not repeated on R6's layouts
-     - D1, 5c6c6c3
+     - no marker in the whole run's draw and four further draws at every level on the layouts
+       of R6; the union covers loader 98.4%, smem 46.4% (55.7% with eight further draws), glu
+       46.3%
+     - D2, 280929e (D1 on the layouts of R4)
 
 Open
 ====
@@ -62,8 +66,9 @@ Nothing is open in ``signoff/pending``. Limits of the figures:
 
 - The SRAM model has typical timing views only, so paths into the SRAMs, their power and the IR
   drop are estimates.
-- The DRC deck samples windows. The further draws of run D1 ran on the layouts of R4, whose
-  routes differ from R6's, and covered less than the two thirds aimed at for SMEM and the top.
+- The DRC deck samples windows. The further draws of run D2 on R6's layouts cover less than the
+  two thirds aimed at for SMEM (55.7%) and the top (46.3%); each further draw adds fewer new
+  windows.
 - The thinnest margins are the port budget of ``idx_ready`` at ``u_loader2`` (23.4 ps), the top's
   own hold cells (7.70% of its cell area against 8%) and, in the top's layout stages, the
   budget-timed test pins, which sign-off holds by case analysis (run B2).

@@ -389,3 +389,25 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - as R6
+   * - R8 (:doc:`r8_release_check`)
+     - 4f1512d
+     - loader, smem, glu
+     - clean-clone make signoff (15 of 15 steps) and signoff run --release at each level, SIGNOFF
+       PASS; DEFs, netlists and views byte for byte R6's
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - 0
+     - as R6
+   * - D2 (:doc:`d2_drc_seeds`)
+     - 280929e
+     - loader, smem, glu
+     - drc check on R6's layouts, four further seeds a level (eight in SMEM), whole run's draw
+       counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 beyond the stock rules
+     - n/a

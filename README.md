@@ -14,8 +14,11 @@ commit 280929e rebuilt every level to GDS and gave SIGNOFF PASS in the whole run
 and glu (run R6), and all 15 of its steps passed (the three whole runs, six project checks
 and six selftests), the partition port budget check among them: every partition pin holds its
 budget at the four LOADER placements (run B2). `signoff/pending` lists nothing, and `signoff run
---release` on R6's build against its recorded figures gave SIGNOFF PASS at every level (run R7). The RTL is
-frozen at the RTL of commit bbcfdfa (see the specification's RTL freeze section).
+--release` on R6's build against its recorded figures gave SIGNOFF PASS at every level (run R7).
+The same `make signoff` on a clean clone of the release commit 4f1512d rebuilt the same DEFs,
+netlists and views byte for byte, passed its 15 steps with each level's figures equal to R6's
+record, and `signoff run --release` on that build gave SIGNOFF PASS at every level (run R8). The
+RTL is frozen at the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
 ## Targets and results
 
@@ -33,7 +36,7 @@ frozen at the RTL of commit bbcfdfa (see the specification's RTL freeze section)
 | Skew across the block at SS | 100 ps | 78.8 ps | `make clock-targets`, R6 |
 | Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 |
 | DRC and LVS | no error beyond a stock block's | pass at every level | R6 |
-| DRC windows, union of four further seeds | about two thirds of each die | **loader 98.4%, smem 42.2% (54.2% with eight seeds), glu 40.8%** on the layouts of R4; no marker; not repeated on R6's layouts | `make drc-seeds`, D1, 5c6c6c3 |
+| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%** on the layouts of R6; no marker | `make drc-seeds`, D2, 280929e |
 | Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 |
 | SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 |
 | Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 |
@@ -52,7 +55,7 @@ Limits of these figures:
   drop that depends on it are estimates.
 - Static IR drop feeds each net over all of its M9 straps, as the integration notes state; at a
   partition, over its M6 pins.
-- The DRC deck runs on a sample of windows; run D1 lists the windows of every draw. ASAP7 has no
+- The DRC deck runs on a sample of windows; run D2 lists the windows of every draw on the release layouts (about half of SMEM and of the top lie outside them all). ASAP7 has no
   LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The scan shift simulation runs without delays; shift timing is covered by the shift mode of
   the timing checks and of flat timing.
