@@ -163,3 +163,4 @@ include scripts/port_budgets.mk
 include flow/handoff.mk
 include flow/drc_seeds.mk
 include scripts/mutant_compare.mk
+include eco/glu_eco1.mk

@@ -1,0 +1,120 @@
+# Release 1.1: ECO of the configuration slave on the routed top of release 1.0
+
+ECO_NAME := glu_eco1
+ECO_DIR  := $(BUILD)/$(ECO_NAME)
+ECO_SRC  := $(ECO_DIR)/src
+ECO_PATCHES := eco/glu_eco1_rtl.patch eco/glu_eco1_tb.patch
+
+.PHONY: eco-sources synth-glu_eco1
+
+eco-sources: $(ECO_SRC)/rtl/files.f
+synth-glu_eco1: $(ECO_DIR)/synth/glu.v
+
+# Copy of the RTL and testbench of 1.0 with the patches of 1.1 applied
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call write_stamp,$(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES),$(ECO_SRC))
+
+$(ECO_SRC)/rtl/files.f: $(ECO_DIR)/sources.stamp
+	@echo "eco: patched copy of rtl/ and tb/ in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	@sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $@.tmp && mv $@.tmp $@
+
+# Synthesis of the 1.1 RTL with the settings of the top
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/rtl/files.f $(SYNTH_MACRO_LIBS_glu) FORCE
+	$(call write_stamp,$(BUILD)/glu/synth.stamp $(wildcard $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/rtl/files.f,$(ECO_SRC))
+
+$(ECO_DIR)/synth/glu.v: $(ECO_DIR)/synth.stamp
+	@mkdir -p $(ECO_DIR)/synth $(ECO_DIR)/logs
+	@echo "flow: $(ECO_NAME) synthesis of the 1.1 RTL"
+	@$(call level_env,glu) RTL_LIST=$(ECO_SRC)/rtl/files.f SYNTH_DIR=$(ECO_DIR)/synth \
+	  SYNTH_LEFS="$(foreach vt,$(SYNTH_VTS),$(call cell_lef,$(vt)))" \
+	  MACRO_LEFS="$(SYNTH_MACRO_LEFS_glu)" MACRO_LIBS="$(SYNTH_MACRO_LIBS_glu)" SDC_FUNC=$(SYNTH_SDC_glu) \
+	  $(call synth_run,$(ECO_DIR)/logs/synth.log) || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+
+# Patch of the routed top: the cones of 1.1 that differ from 1.0's, and the cells of 1.0 that only
+# the replaced cones use
+ECO_START   := $(BUILD)/glu/10_final.odb
+ECO_LEFS    := $(CELL_LEFS) $(MACRO_LEFS_glu)
+ECO_LIBERTY := $(CORNER_LIBS_tt)
+$(ECO_DIR)/patch/patch.tcl: eco/cone_patch.py $(BUILD)/glu/synth/glu.v $(ECO_DIR)/synth/glu.v $(BUILD)/glu/final/glu.v
+	@mkdir -p $(@D)
+	python3 eco/cone_patch.py --old $(BUILD)/glu/synth/glu.v --new $(ECO_DIR)/synth/glu.v --layout $(BUILD)/glu/final/glu.v \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --out $@.tmp --report $(ECO_DIR)/patch/patch.rpt
+	@mv $@.tmp $@
+
+# Stages of the ECO, each from the database of the one before
+# The scan chain of the fabric clock ends on the new registers, which take the clock leaf of
+# the nearest fabric register and the scan enable of the slave's registers.
+ECO_CLOCK_LEAVES     ?= clknet_leaf_*_hclk
+ECO_CHAIN_CLOCK      ?= hclk
+ECO_SCAN_ENABLE_FROM ?= u_ahb_csr.write_q$$_SDFFE_PP0P_
+eco_env = $(call level_env,glu) $(call corner_env,glu,$(TOP_CORNERS)) GLU_TEST_FREE=1 RESULTS=$(ECO_DIR) \
+	LAYER_ADJUST="$(LAYER_ADJUST_glu)" HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" \
+	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl ECO_CHAINS_IN=$(BUILD)/glu/reports/scan_chains.rpt \
+	ECO_CLOCK_LEAVES='$(ECO_CLOCK_LEAVES)' ECO_CHAIN_CLOCK=$(ECO_CHAIN_CLOCK) ECO_SCAN_ENABLE_FROM='$(ECO_SCAN_ENABLE_FROM)'
+eco_files = $(top_files) $(ECO_DIR)/patch/patch.tcl
+
+# $(call eco_stage,SCRIPT,NAME[,real])
+define eco_stage
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "flow: $(ECO_NAME) $(2)"
+	@start=$$(date +%s); \
+	$(eco_env) $(if $(3),,PARTITION_BUDGETS="$(PARTITION_BUDGETS_glu)") $(4) \
+	  $(call pnr_run,$(1),$(ECO_DIR)/logs/$(2).log) || { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/$(2).time
+endef
+
+$(ECO_DIR)/eco_1_patch.stamp: $(ECO_START) $(ECO_DIR)/patch/patch.tcl FORCE
+	$(call write_stamp,$(ECO_START) eco/glu_eco1_patch.tcl $(eco_files) $(BUILD)/glu/reports/scan_chains.rpt,$(top_settings) $(ECO_CLOCK_LEAVES) $(ECO_CHAIN_CLOCK) $(ECO_SCAN_ENABLE_FROM))
+
+$(ECO_DIR)/eco_1_patch.odb: $(ECO_DIR)/eco_1_patch.stamp
+	$(call eco_stage,eco/glu_eco1_patch.tcl,eco_1_patch)
+
+# Incremental route of the touched nets
+$(ECO_DIR)/eco_2_route.stamp: $(ECO_DIR)/eco_1_patch.odb FORCE
+	$(call write_stamp,$< $(ECO_DIR)/eco_nets.txt eco/glu_eco1_route.tcl $(eco_files),$(top_settings))
+
+$(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/eco_2_route.stamp
+	$(call eco_stage,eco/glu_eco1_route.tcl,eco_2_route,,ECO_FROM=eco_1_patch ECO_NETS=eco_nets.txt ECO_STAGE=eco_2_route)
+
+# Hold of the patched paths, on their extracted routes
+# The ports that the patch drives are timed too, and reported.
+ECO_OUTPUTS ?= ahb_readyout ahb_resp ahb_rdata[*] scan_out[22]
+$(ECO_DIR)/eco_3_hold.stamp: $(ECO_DIR)/eco_2_route.odb FORCE
+	$(call write_stamp,$< eco/glu_eco1_hold.tcl $(eco_files),$(top_settings) $(ECO_OUTPUTS))
+
+$(ECO_DIR)/eco_3_hold.odb: $(ECO_DIR)/eco_3_hold.stamp
+	$(call eco_stage,eco/glu_eco1_hold.tcl,eco_3_hold,,ECO_OUTPUTS='$(ECO_OUTPUTS)')
+
+# Fill, final database, DEF, netlist and parasitics, as for 1.0
+$(ECO_DIR)/10_final.stamp: $(ECO_DIR)/eco_3_hold.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/finish.tcl $(eco_files),$(top_settings))
+
+$(ECO_DIR)/10_final.odb $(ECO_DIR)/final/glu.def $(ECO_DIR)/final/glu.v $(ECO_DIR)/final/glu.spef &: $(ECO_DIR)/10_final.stamp
+	$(call eco_stage,$(FLOW_DIR)/finish.tcl,10_final,real,ROUTED_STAGE=eco_3_hold)
+
+# Stream with the cells' and the partitions' layouts
+$(ECO_DIR)/final/glu.gds: $(ECO_DIR)/final/glu.def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
+	@echo "flow: $(ECO_NAME) stream"
+	@$(call gds_merge,$<,$@.tmp,glu,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_glu),$(CELL_GDS) $(PARTITION_GDS),$(LAYER_TECH),$(ECO_DIR)/logs/stream.log) \
+	  || { tail -20 $(ECO_DIR)/logs/stream.log; exit 1; }
+	@mv $@.tmp $@
+
+# Views of 1.1, one session a corner
+ECO_VIEWS := $(ECO_DIR)/views/glu.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/glu_$(corner).lib)
+eco_view_files = $(ECO_DIR)/10_final.odb $(ECO_DIR)/final/glu.spef $(FLOW_DIR)/views.tcl $(call backend_files,glu)
+
+$(ECO_DIR)/views/glu.lef $(ECO_DIR)/views/glu_ss.lib &: $(eco_view_files)
+	$(call eco_stage,$(FLOW_DIR)/views.tcl,views_ss,real,$(call corner_env,glu,ss) VIEW_CORNER=ss VIEW_LEF=1)
+
+$(ECO_DIR)/views/glu_tt.lib: $(eco_view_files)
+	$(call eco_stage,$(FLOW_DIR)/views.tcl,views_tt,real,$(call corner_env,glu,tt) VIEW_CORNER=tt)
+
+$(ECO_DIR)/views/glu_ff.lib: $(eco_view_files)
+	$(call eco_stage,$(FLOW_DIR)/views.tcl,views_ff,real,$(call corner_env,glu,ff) VIEW_CORNER=ff)
+
+.PHONY: final-glu_eco1 views-glu_eco1
+final-glu_eco1: $(ECO_DIR)/final/glu.gds
+views-glu_eco1: $(ECO_VIEWS)

@@ -1,0 +1,143 @@
+include = "signoff/glu_eco1.limits.toml"
+design = "designs/glu_eco1.json"
+
+# Timing views of the partitions
+[vars]
+loader_slow = "build/loader/views/glu_loader_ss.lib"
+loader_typical = "build/loader/views/glu_loader_tt.lib"
+loader_fast = "build/loader/views/glu_loader_ff.lib"
+smem_slow = "build/smem/views/glu_smem_ss.lib"
+smem_typical = "build/smem/views/glu_smem_tt.lib"
+smem_fast = "build/smem/views/glu_smem_ff.lib"
+
+[files]
+synth = "build/glu_eco1/synth/glu.v"
+def = "build/glu_eco1/final/glu.def"
+gds = "build/glu_eco1/final/glu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glu_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "glu_loader"
+lef = "build/loader/views/glu_loader.lef"
+gds = "build/loader/final/loader.gds"
+lib = { slow = "$loader_slow", typical = "$loader_typical", fast = "$loader_fast" }
+
+[[macro]]
+name = "glu_smem"
+lef = "build/smem/views/glu_smem.lef"
+gds = "build/smem/final/smem.gds"
+lib = { slow = "$smem_slow", typical = "$smem_typical", fast = "$smem_fast" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted at any time and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so that the tester drives the core reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_cdc.ctrl_req", "u_ctrl_cdc.ctrl_ack", "u_status_cdc.status_req", "u_status_cdc.status_ack"]
+reason = "request and acknowledge of the CTRL and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_cdc.ctrl_hold", "u_status_cdc.status_hold"]
+reason = "held while the request is pending and captured only when the synchronized request enables it"
+
+[[crossing]]
+scheme = "static"
+from = ["u_loader*.req_mask"]
+reason = "mask bits that no row slot can set are tied low inside the LOADER, so its timing view gives them no clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched into chains after global placement, while the RTL holds the scan ports with scan_out tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_wdata[4]", "ahb_wdata[5]", "ahb_wdata[6]", "ahb_wdata[7]", "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the slave decodes word addresses (HADDR[1:0] unused, a transfer that is not a word gets ERROR from HSIZE), tells NONSEQ from SEQ by nothing (HTRANS[0] unused), and its only writable register, CTRL, has four bits"
+
+# Committed views, equal to a rebuild
+[[rebuilt]]
+committed = "views/glu_eco1/glu.lef"
+built = "build/glu_eco1/views/glu.lef"
+
+[[rebuilt]]
+committed = "views/glu_eco1/glu_*.lib"
+built = "build/glu_eco1/views/glu_*.lib"
+
+# Release 1.0's final top, which the ECO starts from
+[frozen]
+start = "build/glu/final/glu.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Listed: the two ERROR response registers, new sinks of the fabric clock's tree, and the cells of
+# 1.0 that only the replaced cones used. The cells of the new cones (eco_*), their input buffers
+# (eco_input_*) and hold delay cells (hold_eco*) change no kept item, so the check counts them as
+# added without a listing. Fill is taken out and put back around the new cells.
+except = ["u_ahb_csr.error_first$_SDFF_PP0_", "u_ahb_csr.error_second$_SDFF_PP0_",
+  "_10371_", "_10373_", "_10374_", "_10375_", "_10376_", "_10377_", "_10380_", "_15167_", "_15168_", "_15169_", "_15170_", "_15182_", "hold17656", "load_slew17787", "rebuffer10905"]
+reason = "release 1.1 changes the configuration slave alone, as an ECO on the routed top of release 1.0: its new cones replace those of the registers and outputs whose function changed, and the two new registers join the fabric clock and scan chain"
+
+# Targets of the ECO
+# The plan estimates the new logic at under 60 cells with its scan flops; up to 20 delay cells may
+# follow from hold repair on the AHB input paths, whose budget starts at 0 ps.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+# The cones that the patch replaces, about 20 cells with their repair buffers
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch touches about 120 nets; the router also reroutes some of their neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+# Release 1.0 signed off the top at +88.9 ps setup at SS and +12.5 ps hold at FF in the
+# functional mode, and +362.3 ps and +12.5 ps in shift mode. The ECO touches fabric clock paths
+# alone, so setup may not lose more than 2 ps and hold not more than 2.5 ps.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0869
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0100
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.3603
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0100
