@@ -40,6 +40,11 @@ xcheck_run = $(SIM) sim --timescale 1ns/1ps -f rtl/files.f tb/fakeram_256x128.sv
 	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify \
 	tb/glu_xcheck_tb.sv --top glu_xcheck_tb --threads $(THREADS) > $(1) 2>&1
 
+# Four-state run of a patched copy: $(call xcheck_copy_run,FILE_LIST,BENCH,LOG)
+xcheck_copy_run = $(SIM) sim --timescale 1ns/1ps -f $(1) tb/fakeram_256x128.sv \
+	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify \
+	$(2) --top glu_xcheck_tb --threads $(THREADS) > $(3) 2>&1
+
 # Scan shift run of final netlists: $(call scan_shift_run,DEFINES,CELL_MODELS,FILES,EXPECT,LOG)
 # DEFINES name the level's top for the testbench, and the cell models run without their timing.
 scan_shift_run = $(SIM) sim --timescale 1ns/1ps $(addprefix +define+,$(1)) $(addprefix -v ,$(2)) -nospecify \
