@@ -164,3 +164,4 @@ include flow/handoff.mk
 include flow/drc_seeds.mk
 include scripts/mutant_compare.mk
 include eco/glu_eco1.mk
+include eco/glu_eco1_checks.mk

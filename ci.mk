@@ -3,7 +3,7 @@
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD)/ci
-CI_LEVELS    := glu loader smem
+CI_LEVELS    := glu loader smem glu_eco1
 
 # Placed and stitched SMEM from the flow, as DEF and netlist
 PLACED_DEF_smem     ?= $(BUILD)/smem/6_place.def
@@ -20,21 +20,24 @@ EQUIV_BOX_FILES   := tb/fakeram_256x128.sv
 # Layout or netlist that the early sign-off judges at each level
 EARLY_glu    ?= $(BUILD)/glu/synth/glu.v
 EARLY_loader ?= $(BUILD)/loader/synth/loader.v
+EARLY_glu_eco1 ?= $(BUILD)/glu_eco1/synth/glu.v
 EARLY_smem   ?= $(PLACED_DEF_smem)
 
 # The partitions' timing views exist at the slow corner only, so the top's early run reads them
 # without Liberty and judges no path into or out of them.
 EARLY_VARS_glu := $(foreach part,loader smem,$(foreach corner,slow typical fast,-D $(part)_$(corner)=))
+EARLY_VARS_glu_eco1 := $(EARLY_VARS_glu)
 
 # Steps of each phase run side by side; the second phase reads what the flow built in the first
 CI_PHASE_1 := $(foreach level,$(CI_LEVELS),function-$(level)) flow
-CI_PHASE_2 := equiv xcheck $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
+CI_PHASE_2 := equiv xcheck xcheck-glu_eco1 $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
 CI_STEPS   := $(CI_PHASE_1) $(CI_PHASE_2)
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 # Run every step, also after a failure, and count them
-ci:
+# The patched copy of 1.1's sources is made first, since steps of both phases read it.
+ci: eco-sources
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/summary; passed=0; failed=0; \
 	for phase in "$(CI_PHASE_1)" "$(CI_PHASE_2)"; do \
@@ -60,12 +63,13 @@ ci:
 # Sources, design description, testbench, coverage and mutants of each level
 # Coverage joined at the RTL freeze.
 $(addprefix ci-step-function-,$(CI_LEVELS)): ci-step-function-%:
+	$(if $(filter glu_eco1,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
 
 # SMEM through global placement, and the other levels' synthesis
 ci-step-flow:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-flow synth-loader synth-glu
-	@for file in $(PLACED_DEF_smem) $(PLACED_NETLIST_smem) $(EARLY_glu) $(EARLY_loader); do \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-flow synth-loader synth-glu synth-glu_eco1
+	@for file in $(PLACED_DEF_smem) $(PLACED_NETLIST_smem) $(EARLY_glu) $(EARLY_loader) $(EARLY_glu_eco1); do \
 	  test -s $$file || { echo "ci: the flow left no $$file"; exit 1; }; \
 	done
 
@@ -126,3 +130,4 @@ xcheck:
 	test $$status -eq 0 && grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
 
 ci-step-xcheck: xcheck
+ci-step-xcheck-glu_eco1: xcheck-glu_eco1

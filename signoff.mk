@@ -3,15 +3,19 @@
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets scan-shift port-budgets \
 	mutant-compare flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest \
-	port-budgets-selftest mutant-compare-selftest
+	port-budgets-selftest mutant-compare-selftest \
+	run-glu_eco1 flat-timing-glu_eco1 clock-targets-glu_eco1 targets-glu_eco1 scan-shift-glu_eco1 \
+	port-budgets-glu_eco1 xcheck xcheck-glu_eco1 flat-timing-selftest-glu_eco1 clock-targets-selftest-glu_eco1 \
+	targets-selftest-glu_eco1 port-budgets-selftest-glu_eco1
 
 .PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS))
 
-# GDS and hand-off views of every level
+# GDS and hand-off views of every level, release 1.0 first and then its ECO
 # The top reads the partitions' final views, so they are built first.
 layouts:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-loader views-loader final-smem views-smem
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu views-glu
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu_eco1 views-glu_eco1
 
 # Build every level, then run each step, also after a failure, and count them
 # The partitions' whole runs go first, because the top's run needs their verdicts. Each writes
@@ -31,10 +35,13 @@ signoff: layouts
 	test $$failed -eq 0
 
 # Whole run of one level
-# SIGNOFF_FLAGS adds options such as --record
+# SIGNOFF_FLAGS adds options such as --record. The ECO's configuration reads the patched copy of
+# the RTL and testbench.
 SIGNOFF_FLAGS ?=
-$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+$(addprefix signoff-run-,$(LEVELS) glu_eco1): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-run-glu_eco1: eco-sources
 
 # Project scripts for what the command does not judge, and their selftests
 $(addprefix signoff-,$(filter-out run-%,$(SIGNOFF_STEPS))): signoff-%:

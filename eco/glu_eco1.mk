@@ -118,3 +118,47 @@ $(ECO_DIR)/views/glu_ff.lib: $(eco_view_files)
 .PHONY: final-glu_eco1 views-glu_eco1
 final-glu_eco1: $(ECO_DIR)/final/glu.gds
 views-glu_eco1: $(ECO_VIEWS)
+
+# Netlist of 1.1 with every cell
+$(ECO_DIR)/final/glu_physical.v: $(ECO_DIR)/10_final.odb $(FLOW_DIR)/physical_netlist.tcl
+	$(call eco_stage,$(FLOW_DIR)/physical_netlist.tcl,physical_netlist,real)
+
+# Hand-off of release 1.1: the top of 1.1 with the partitions of 1.0, and the reports of 1.1's
+# own checks. Entries as DESTINATION|SOURCE|LEVEL|VIEW|CORNER_OR_MODE|TARGET, as for 1.0.
+ECO_HANDOFF_DIR ?= $(BUILD)/handoff_glu_eco1
+ECO_CHECKS_DIR  ?= $(ECO_DIR)/checks
+ECO_HANDOFF_FILES := glu/glu.gds|$(ECO_DIR)/final/glu.gds|glu_eco1|gds|-|final-glu_eco1 \
+	glu/glu.lef|$(ECO_DIR)/views/glu.lef|glu_eco1|lef|-|views-glu_eco1 \
+	$(foreach corner,$(VIEW_CORNERS),glu/glu_$(corner).lib|$(ECO_DIR)/views/glu_$(corner).lib|glu_eco1|liberty|$(corner)|views-glu_eco1) \
+	glu/glu.v|$(ECO_DIR)/final/glu.v|glu_eco1|netlist|-|final-glu_eco1 \
+	glu/glu_pg.v|$(ECO_DIR)/final/glu_pg.v|glu_eco1|netlist_supplies|-|final-glu_eco1 \
+	glu/glu_physical.v|$(ECO_DIR)/final/glu_physical.v|glu_eco1|netlist_physical|-|handoff-glu_eco1 \
+	$(foreach corner,$(VIEW_CORNERS),glu/glu_$(corner).spef|$(ECO_DIR)/final/glu.spef|glu_eco1|spef|$(corner)|final-glu_eco1) \
+	$(foreach mode,$(HANDOFF_MODES),glu/glu_$(mode).sdc|constraints/glu_$(mode).sdc|glu_eco1|sdc|$(mode)|handoff-glu_eco1) \
+	$(filter loader/% smem/%,$(HANDOFF_FILES)) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach part,.log _setup.rpt _hold.rpt _summary.rpt, \
+	  reports/flat_$(mode)_$(corner)$(part)|$(ECO_CHECKS_DIR)/flat/$(mode)_$(corner)$(part)|glu_eco1|flat_timing|$(mode)+$(corner)|flat-timing-glu_eco1))) \
+	reports/clock_targets.log|$(ECO_CHECKS_DIR)/flat/clock_targets.log|glu_eco1|clock_targets|ss|clock-targets-glu_eco1 \
+	reports/eco_patch.rpt|$(ECO_DIR)/patch/patch.rpt|glu_eco1|eco_patch|-|final-glu_eco1
+
+define eco_handoff_copy
+$(ECO_HANDOFF_DIR)/$(call handoff_field,$(1),1): $(call handoff_field,$(1),2)
+	@mkdir -p $$(@D)
+	@cp $$< $$@.tmp
+	@mv $$@.tmp $$@
+endef
+$(foreach file,$(ECO_HANDOFF_FILES),$(eval $(call eco_handoff_copy,$(file))))
+
+.PHONY: handoff-glu_eco1 eco-commit-views
+handoff: handoff-glu_eco1
+handoff-glu_eco1: $(foreach file,$(ECO_HANDOFF_FILES),$(ECO_HANDOFF_DIR)/$(call handoff_field,$(file),1))
+	@$(PYTHON) scripts/manifest.py --root $(ECO_HANDOFF_DIR) --output $(ECO_HANDOFF_DIR)/MANIFEST --ignore $(COMMITTED_VIEWS) \
+	  $(foreach file,$(ECO_HANDOFF_FILES),'$(call handoff_manifest_entry,$(file))')
+
+# Committed views of 1.1, which its sign-off compares with a rebuild
+ECO_COMMITTED_FILES := $(foreach file,$(ECO_HANDOFF_FILES),$(if $(filter glu_eco1,$(call handoff_field,$(file),3)),$(if $(filter lef liberty,$(call handoff_field,$(file),4)),$(file))))
+eco-commit-views: $(foreach file,$(ECO_COMMITTED_FILES),$(call handoff_field,$(file),2))
+	@mkdir -p $(COMMITTED_VIEWS)/glu_eco1
+	@$(foreach file,$(ECO_COMMITTED_FILES),cp $(call handoff_field,$(file),2) $(COMMITTED_VIEWS)/glu_eco1/$(notdir $(call handoff_field,$(file),1));)
+	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS)/glu_eco1 --output $(COMMITTED_VIEWS)/glu_eco1/MANIFEST \
+	  --ignore $(COMMITTED_VIEWS) $(foreach file,$(ECO_COMMITTED_FILES),'$(notdir $(call handoff_manifest_entry,$(file)))')

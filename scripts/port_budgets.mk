@@ -17,8 +17,9 @@ budget_path_ff := min
 # Layouts whose pins and wires give the bands' offsets, read in the first run alone
 BUDGET_GEOMETRY ?= $(BUILD)/glu/final/glu.def glu_loader:$(BUILD)/loader/final/loader.def glu_smem:$(BUILD)/smem/final/smem.def
 
+BUDGET_TOP_NETLIST ?= $(BUILD)/glu/final/glu.v
 budget_stamp = commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), layouts of \
-	$$(date -r $(BUILD)/glu/final/glu.v '+%Y-%m-%d %H:%M' 2>/dev/null || echo unknown)
+	$$(date -r $(BUDGET_TOP_NETLIST) '+%Y-%m-%d %H:%M' 2>/dev/null || echo unknown)
 
 # Run one mode at one corner in a session of its own
 # $(call budget_session,MODE,CORNER)
