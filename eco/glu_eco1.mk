@@ -95,8 +95,16 @@ $(ECO_DIR)/10_final.stamp: $(ECO_DIR)/eco_3_hold.odb FORCE
 $(ECO_DIR)/10_final.odb $(ECO_DIR)/final/glu.def $(ECO_DIR)/final/glu.v $(ECO_DIR)/final/glu.spef &: $(ECO_DIR)/10_final.stamp
 	$(call eco_stage,$(FLOW_DIR)/finish.tcl,10_final,real,ROUTED_STAGE=eco_3_hold)
 
+# Every register input and output of the final netlist against the synthesized 1.1 netlist over
+# random vectors, a quick stand-in for the sign-off's proof that fails the flow at once
+# The scan outputs are left out: the RTL ties them low and the layout drives them from the chains.
+$(ECO_DIR)/patch/verify.rpt: eco/cone_patch.py $(ECO_DIR)/synth/glu.v $(ECO_DIR)/final/glu.v
+	python3 eco/cone_patch.py --verify --new $(ECO_DIR)/synth/glu.v --layout $(ECO_DIR)/final/glu.v \
+	  --ignore 'PORT/scan_out*' --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --report $@.tmp
+	@mv $@.tmp $@
+
 # Stream with the cells' and the partitions' layouts
-$(ECO_DIR)/final/glu.gds: $(ECO_DIR)/final/glu.def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
+$(ECO_DIR)/final/glu.gds: $(ECO_DIR)/final/glu.def $(ECO_DIR)/patch/verify.rpt $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
 	@echo "flow: $(ECO_NAME) stream"
 	@$(call gds_merge,$<,$@.tmp,glu,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_glu),$(CELL_GDS) $(PARTITION_GDS),$(LAYER_TECH),$(ECO_DIR)/logs/stream.log) \
 	  || { tail -20 $(ECO_DIR)/logs/stream.log; exit 1; }

@@ -270,21 +270,35 @@ foreach line $chain_lines {
     set last_inst [find_inst [string map {\\ ""} $last]]
     set last_net [[$last_inst findITerm QN] getNet]
     set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+
+    # Walk back from the port through the buffers that serve the scan output alone; the chain
+    # is cut at the first net that also feeds other logic, or at the register itself.
     set sink ""
     set net $port_net
-    while {$net ne $last_net} {
+    while {1} {
         set driver ""
+        set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
+            error "flow: no driver on [$net getName] toward scan_out\[$index\]"
+        }
+        if {[$driver getInst] eq $last_inst || ($sink ne "" && $loads > 1)} {
+            break
+        }
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             error "flow: scan_out\[$index\] is not buffered from [$last_inst getName]"
         }
-        set sink [$driver findITerm A]
+        set sink [[$driver getInst] findITerm A]
         set net [$sink getNet]
     }
+    set last_net $net
+    puts "flow: chain $index taken from [$net getName] at [[$sink getInst] getName]"
     set net $last_net
     foreach name $patch_registers {
         set inst [find_inst $name]
