@@ -6,9 +6,10 @@ The GLU plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Each fault
 found is listed below with its fix and the run that covers it. R12 to R15 come
 from a second pass over the fixed plan. Runs named ``+test=...`` are runs of the
-testbench (see the plan's section on verification), and all of them pass on the
-RTL. The protocol models are those of the plan's section on protocol models,
-and both pass. An entry marked planned has no run or check yet.
+testbench (see the plan's section on verification), and those named in the
+first table pass on the RTL of release 1.0. The protocol models are those of
+the plan's section on protocol models, and both pass. An entry marked planned
+has no run or check yet.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,56 @@ at ``LANES = 4``, the absence of bubbles between batches and tiles at peak,
 tile-buffer reuse, the sustained rate of about 3.3 cycles a tile, progress for
 all-equal and one-bank vectors, the fill map, the IR-drop split, the 2,844 west
 pins against the M4 and M6 tracks, and an insertion delay of about 500 ps.
+
+Release 1.1 ECO plan
+====================
+
+The plan's section on release 1.1 was reviewed in one pass, which worked cases
+through the change in normal operation, at resets, mode changes and errors, and
+against the budgets. It found no serious fault, and the three below were fixed
+in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - DRC windows are drawn by seed, favour dense areas and cannot be aimed,
+       so a spacing error on a rerouted ``ahb_size`` net in a sparse 10 um
+       window would pass unseen.
+     - medium
+     - The ECO's windows (bounding boxes of the changed cells and rerouted
+       nets) are listed, a fixed number of further seeds is drawn, and the
+       record states which ECO windows were checked and which were not.
+     - DRC draws of the layout of release 1.1, with the table of ECO windows
+       in run record E1 (``runs/e1_eco.rst``): planned.
+   * - E2
+     - ``glu_ahb_csr`` had no size input, and ``glu`` sent ``ahb_size`` only to
+       its reduction of unused inputs, so a byte write to CTRL got OKAY and
+       wrote CTRL. A configuration copied from ``glu`` would still allow the
+       AHB-Lite outputs as constants and ``ahb_size`` as unread.
+     - medium
+     - ``glu`` passes ``ahb_size`` to the slave, and the configuration of
+       ``glu_eco1`` drops those allowances.
+     - ``+test=ahb_errors`` (every HSIZE against CTRL and a read-only
+       register) and the sign-off of ``glu_eco1`` without the allowances:
+       planned.
+   * - E3
+     - ``ahb_readyout`` and ``ahb_resp`` now come from flops, and release 1.1
+       could be signed off without a check that they are known after reset.
+     - low
+     - The four-state check runs on the RTL of release 1.1.
+     - Four-state run (``glu_xcheck_tb``) of the RTL of release 1.1 in CI and
+       in ``make signoff``: planned.
+
+The pass also checked and found sound two ERROR responses back to back,
+cancelled transfers and HREADY from another slave, an answered write against
+the CTRL handshake, a fabric reset in either ERROR cycle, the port budgets of
+the new outputs, the top's hold share (room for about 86 delay cells), the
+``[frozen]`` list of what the ECO keeps, equivalence against the synthesized
+RTL of release 1.1, and the fabric chain.

@@ -5,6 +5,10 @@ Gather-load unit (GLU)
 The GLU reads rows of a banked shared memory by index and sends them to the
 tensor cores of one shader core as 16-row tiles.
 
+These documents describe release 1.1, which changes only the AHB-Lite
+configuration slave, and give the behaviour of release 1.0 wherever it differs.
+The release note covers release 1.0.
+
 .. toctree::
    :maxdepth: 2
 

@@ -17,6 +17,12 @@ the partition budgets, the partitions' ECO on their extracted routes and the
 top's layout timed at those budgets (run B2). Every table that rests on a layout
 names its run in its title.
 
+These figures are those of release 1.0. Release 1.1 changes only the AHB-Lite
+slave, by an ECO on the top's layout of release 1.0 that keeps its outline,
+pins, partitions and supply grid and adds its few new flops to the existing
+``hclk`` tree (see AHB-Lite slave). These notes do not yet give figures for the
+layout of release 1.1.
+
 Pins
 ====
 
@@ -949,6 +955,35 @@ model has typical views only, so the power and the drop are estimates.
 The drops of the two levels add. The worst sum, 1.45% at the top and 0.53% in
 SMEM, is 1.98% against the limit of 3%.
 
+AHB-Lite slave
+==============
+
+The slave holds the configuration and status registers on ``hclk`` and has no
+wait states. In release 1.0 it answers every transfer with OKAY, so
+``ahb_readyout`` is always 1 and ``ahb_resp`` always 0. Release 1.1 uses both
+outputs. It answers a transfer with the two-cycle ERROR response when the word
+address is above 4, when the transfer writes STATUS, TILES, FILLS or ID, or when
+``ahb_size`` is not a word. Such a transfer changes nothing and reads 0.
+:doc:`interface` gives the cycles and every case.
+
+For release 1.1:
+
+* Connect ``ahb_readyout`` and ``ahb_resp`` to the fabric's slave-to-master
+  multiplexor, and drive ``ahb_ready`` with the fabric's HREADY, which follows
+  ``ahb_readyout`` during the slave's data phases. Both outputs come from flops
+  on ``hclk`` and are timed against the ``ahb_*`` output budget.
+* Access the registers with word transfers only. Release 1.0 carried out a byte
+  or halfword write to CTRL as a word write, while release 1.1 answers it with
+  ERROR and leaves CTRL as it was.
+* Software that writes a read-only register or reads outside the map gets a bus
+  error in release 1.1, where release 1.0 ignored the write or returned 0.
+* Software tells the releases apart by ID bits [15:8], which read 1 in release
+  1.1 and 0 in release 1.0. At ``LANES = 4`` ID reads 0x474C0104 in release 1.1
+  and 0x474C0004 in release 1.0.
+* The fabric scan chain is two flops longer (see Scan).
+
+Release 1.1 keeps its views in ``views/glu_eco1/``.
+
 Resets
 ======
 
@@ -981,7 +1016,8 @@ with ``rst_n``. Hold ``test_mode`` and ``scan_en`` low in functional mode.
      - Assert and release on rising edges of ``hclk``, and hold low for at
        least one ``hclk`` cycle. It is timed as an AHB-Lite input and has no
        synchronizer.
-     - CTRL (to 0), the fabric copy of the status and the AHB-Lite slave.
+     - CTRL (to 0), the fabric copy of the status and the AHB-Lite slave,
+       which in release 1.1 also ends an ERROR response in either cycle.
        The core keeps running, receives CTRL = 0 through the handshake, and
        each LOADER stops after the vectors it has accepted.
      - Write CTRL with the enables you need, then read STATUS until SYNCED is
@@ -1097,6 +1133,11 @@ chains of the top with no mismatch (R6).
      - ``hclk``
      - 103
      - inverted
+
+In release 1.1 chain 22 also passes through the AHB-Lite slave's two response
+flops, so it is two flops longer than the table gives. Take its length and
+inversion from the netlist of release 1.1. Every other chain is that of release
+1.0.
 
 A full load takes 1,647 shift cycles. The kit's scan flops (SDFHx1 to SDFHx4)
 have only an inverted output, so every flop in a chain inverts, and a chain

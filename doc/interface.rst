@@ -8,6 +8,9 @@ edge. The texture bus leaves on the south edge, where the AHB-Lite slave, the
 clocks, the resets and the scan ports also lie. Timing figures, pipeline depths
 and reset edges are defined in :doc:`plan`.
 
+This document describes release 1.1. Release 1.1 changes only the AHB-Lite
+slave, and wherever release 1.0 behaves differently, the text gives both.
+
 Ports of ``glu``
 ================
 
@@ -137,7 +140,7 @@ a buffer in ``glu``.
      - in
      - 12
      - ``hclk``
-     - HADDR
+     - HADDR, bits [1:0] unused
    * - ``ahb_trans``
      - in
      - 2
@@ -147,7 +150,7 @@ a buffer in ``glu``.
      - in
      - 3
      - ``hclk``
-     - HSIZE, ignored
+     - HSIZE, ignored by release 1.0, decoded by release 1.1
    * - ``ahb_wdata``
      - in
      - 32
@@ -162,12 +165,14 @@ a buffer in ``glu``.
      - out
      - 1
      - ``hclk``
-     - HREADYOUT, always 1
+     - HREADYOUT, always 1 in release 1.0. In release 1.1 low in the first
+       ERROR cycle, from a flop.
    * - ``ahb_resp``
      - out
      - 1
      - ``hclk``
-     - HRESP, always 0 (OKAY)
+     - HRESP, always 0 (OKAY) in release 1.0. In release 1.1 high in both
+       ERROR cycles, from a flop.
    * - ``ahb_rdata``
      - out
      - 32
@@ -247,19 +252,113 @@ either reset.
 AHB-Lite slave and registers
 ============================
 
-The slave follows the AMBA 3 AHB-Lite Protocol Specification (chapter Transfers)
-with zero wait states. A transfer starts in an address phase with ``ahb_sel``,
-``ahb_trans[1]`` and ``ahb_ready`` high at an ``hclk`` edge. Every HSIZE is
-treated as a full 32-bit access at the word address given, so use word-aligned
-addresses. A write updates its register at the end of its data phase (the next
+The slave follows the AMBA 3 AHB-Lite Protocol Specification (chapter
+Transfers). A transfer starts in an address phase with ``ahb_sel``,
+``ahb_trans[1]`` and ``ahb_ready`` high at an ``hclk`` edge. IDLE and BUSY
+transfers, and address phases with ``ahb_sel`` or ``ahb_ready`` low, are not
+sampled. The slave decodes the word address ``ahb_addr[11:2]`` and does not
+read ``ahb_addr[1:0]``, so use word-aligned addresses.
+
+A transfer that the slave serves completes with no wait state and the OKAY
+response. A write updates its register at the end of its data phase (the next
 ``hclk`` edge), and a read in the cycle right after a write to the same register
-returns the new value. Reads of unmapped addresses return 0, and writes to
-read-only or unmapped addresses are ignored. ``ahb_readyout`` is always 1 and
-``ahb_resp`` is always OKAY.
+returns the new value. ``ahb_rdata`` carries the read data in the data phase of
+a read.
+
+The releases differ in the transfers that are not plain register accesses.
+Release 1.0 gives every transfer OKAY, so ``ahb_readyout`` is always 1 and
+``ahb_resp`` always 0. It treats every HSIZE as a word access at the word
+address given, returns 0 for reads of unmapped addresses, and ignores writes to
+read-only and unmapped addresses. Release 1.1 answers these transfers with the
+ERROR response. A transfer gets ERROR when at least one of the following holds
+in its address phase:
+
+* its word address ``ahb_addr[11:2]`` is above 4 (byte address 0x014 and up),
+* it writes a read-only register (STATUS, TILES, FILLS or ID),
+* ``ahb_size`` is not 0b010 (a word), to any address and in either direction.
+
+A transfer that meets several causes gets one ERROR response.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 11 9 9 62
+   :widths: 40 30 30
+
+   * - Transfer
+     - Release 1.0
+     - Release 1.1
+   * - word read, word address 0 to 4
+     - OKAY, register value
+     - OKAY, register value
+   * - word write to CTRL
+     - OKAY, CTRL written
+     - OKAY, CTRL written
+   * - word write to STATUS, TILES, FILLS or ID
+     - OKAY, nothing written
+     - ERROR, nothing written
+   * - word read, word address above 4
+     - OKAY, reads 0
+     - ERROR, reads 0
+   * - word write, word address above 4
+     - OKAY, nothing written
+     - ERROR, nothing written
+   * - read of any other size
+     - OKAY, as a word read of that address
+     - ERROR, reads 0
+   * - write of any other size
+     - OKAY, as a word write to that address (CTRL takes ``ahb_wdata[3:0]``)
+     - ERROR, nothing written
+
+ERROR response
+--------------
+
+This section applies to release 1.1. The ERROR response takes the two data-phase
+cycles that AHB-Lite defines. The answered transfer's address phase is sampled
+at edge ``A``, the first ERROR cycle lies between ``A`` and ``A+1``, and the
+second between ``A+1`` and ``A+2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 12 44
+
+   * - Cycle
+     - ``ahb_readyout``
+     - ``ahb_resp``
+     - ``ahb_rdata``
+     - Address phase offered in the cycle
+   * - first ERROR cycle
+     - 0
+     - 1
+     - 0
+     - not sampled, because ``ahb_ready`` is low
+   * - second ERROR cycle
+     - 1
+     - 1
+     - 0
+     - sampled at ``A+2`` and handled as usual
+
+``ahb_readyout`` and ``ahb_resp`` come from flops on ``hclk``, so they change
+only after an ``hclk`` edge. ``ahb_ready`` must follow ``ahb_readyout`` during
+the slave's data phases, as AHB-Lite requires, which keeps the first ERROR cycle
+from sampling an address phase.
+
+The transfer offered in the second ERROR cycle is served or answered on its own
+terms, whether it names the same register or another. An answered one starts
+its first ERROR cycle at ``A+2``, so ERROR responses can follow back to back. A
+master may instead cancel its next transfer by offering IDLE in the second
+ERROR cycle.
+From ``A+2`` on, unless a new ERROR response starts there, ``ahb_readyout`` is 1
+and ``ahb_resp`` is 0.
+
+An answered write changes no register. CTRL keeps its value, so no new value
+crosses to the core, SYNCED does not change and the LOADERs keep their enables.
+An answered read returns 0 in both ERROR cycles.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 9 15 56
 
    * - Address
      - Name
@@ -292,8 +391,12 @@ read-only or unmapped addresses are ignored. ``ahb_readyout`` is always 1 and
    * - 0x010
      - ID
      - RO
-     - 0x474C0000 + ``LANES``
-     - 0x474C0004 at ``LANES = 4``, 0x474C0008 at ``LANES = 8``
+     - constant
+     - [31:16] 0x474C. [15:8] revision, 1 in release 1.1 and 0 in release 1.0.
+       [7:0] ``LANES``. At ``LANES = 4`` ID reads 0x474C0104 in release 1.1
+       and 0x474C0004 in release 1.0.
+
+Software tells the releases apart by ID bits [15:8].
 
 CTRL reaches the core, and STATUS, TILES and FILLS reach the fabric, through
 handshakes between the clock domains. A CTRL write takes effect in the LOADERs
@@ -534,6 +637,12 @@ CSR write during traffic
    beat credits back. When the enable is set, ``idxN_ready`` can rise from the
    cycle after the enable rises.
 
+AHB-Lite transfers after an ERROR
+   In release 1.1 the transfer offered in the second ERROR cycle is handled on
+   its own terms (see ERROR response). A byte write to CTRL answered with
+   ERROR, followed at once by a word read of CTRL, reads the value that CTRL
+   held before the byte write.
+
 Beat credits
    See the beat credit rules above. A credit pulse and a beat in one cycle both
    count, and a surplus credit lets one more beat out.
@@ -581,8 +690,12 @@ rises is then written and counted in FILLS. The tester uses this to control rese
 scan ports.
 
 A fabric reset is sampled at ``hclk`` edges. An AHB-Lite transfer whose address
-phase falls in a cycle in which ``ahb_reset_n`` is low is ignored, and one in
-the first cycle in which ``ahb_reset_n`` is high is accepted. A core reset does
-not disturb the AHB-Lite slave, and a fabric reset does not disturb the core
-ports. After a fabric reset alone the LOADERs accept vectors until CTRL = 0
-reaches the core, and complete every vector they have accepted.
+phase falls in a cycle in which ``ahb_reset_n`` is low is ignored and gets no
+ERROR response, and one in the first cycle in which ``ahb_reset_n`` is high is
+accepted. In release 1.1, when ``ahb_reset_n`` is low in either ERROR cycle,
+the slave returns to idle at the edge that ends that cycle. From that edge
+``ahb_readyout`` is 1 and ``ahb_resp`` is 0, and the rest of the ERROR response
+is not driven. A core reset does not disturb the AHB-Lite slave, and a fabric
+reset does not disturb the core ports. After a fabric reset alone the LOADERs
+accept vectors until CTRL = 0 reaches the core, and complete every vector they
+have accepted.

@@ -10,7 +10,9 @@ ASAP7 for a core clock of 937.5 MHz as one top level, ``glu``, with two hardened
 partitions: ``glu_loader`` (four instances) and ``glu_smem`` (one instance).
 
 This plan is the GLU's specification. The behaviour at the ports and registers
-is given in :doc:`interface`, and the chip-level view in :doc:`integration`.
+is given in :doc:`interface`, and the chip-level view in :doc:`integration`. It
+covers release 1.0 and release 1.1, which changes only the AHB-Lite slave as an
+ECO on the layout of release 1.0 (see Release 1.1).
 
 Levels and sizes
 ================
@@ -153,7 +155,10 @@ consecutive cycles.
 Beside this path the L1 writes four rows a cycle into the banks through the fill
 port, the AHB-Lite slave on ``hclk`` holds the configuration and status
 registers, and the texture unit's 544-bit return bus passes from the north edge
-to the south edge through two stations, in exactly two core cycles.
+to the south edge through two stations, in exactly two core cycles. In release
+1.0 the slave answers every transfer with OKAY. In release 1.1 it answers a
+transfer outside its five registers, a write to a read-only register and a
+transfer that is not a word with the ERROR response.
 
 Pipeline and latency
 ====================
@@ -582,7 +587,8 @@ CTRL, the fabric copy of the status and the AHB-Lite slave return to their
 defaults. The core side keeps working, then receives CTRL = 0 through the
 handshake, and every LOADER becomes disabled after the vectors it has accepted.
 An AHB-Lite transfer in the first ``hclk`` cycle in which ``ahb_reset_n`` is
-high is accepted.
+high is accepted. In release 1.1 a fabric reset in either ERROR cycle also
+returns the slave to idle, with ``ahb_readyout`` high and ``ahb_resp`` low.
 
 Root clock gates
 ================
@@ -1075,7 +1081,7 @@ levels.
    * - ``glu``, fabric domain
      - 1
      - ``[22]``
-     - 103
+     - 103 in release 1.0, two more in release 1.1
    * - total
      - 23
      -
@@ -1096,7 +1102,8 @@ formats, the fill window and the effect of a core reset). It checks every beat
 against the model, checks that ``tex_out`` equals ``tex_in`` of two cycles
 before in every run, checks that no port accepts a transfer while the logic
 behind it is in reset, and tests each partition where it stands. Its runs are
-below, one simulation each, and all of them pass on the RTL.
+below, one simulation each. Every run but ``+test=ahb_errors``, which belongs
+to release 1.1, passes on the RTL of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -1156,12 +1163,20 @@ below, one simulation each, and all of them pass on the RTL.
        tile completes first, tiles in acceptance order, no buffer reuse before
        its tile leaves, alone and with the other LOADERs at peak
      -
+   * - ``+test=ahb_errors``
+     - Release 1.1 only. Every HSIZE against CTRL and against a read-only
+       register, reads and writes above word 4, ERROR responses back to back,
+       the transfer offered in the second ERROR cycle, and a fabric reset in
+       each ERROR cycle
+     - planned
 
-All runs together must stay under 40 seconds. Besides the testbench, a short
-four-state simulation (``glu_xcheck_tb``) holds both resets with every strobe
-low and all data unknown, releases them with every CTRL enable clear, and checks
-that no control output is unknown in the 400 cycles after reset. It passes on
-the RTL.
+In release 1.1 the testbench expects the ERROR response wherever
+:doc:`interface` gives it, in ``+test=csr`` too. All runs together must stay
+under 40 seconds. Besides the testbench, a short four-state simulation
+(``glu_xcheck_tb``) holds both resets with every strobe low and all data
+unknown, releases them with every CTRL enable clear, and checks that no control
+output is unknown in the 400 cycles after reset. It passes on the RTL of
+release 1.0, and release 1.1 runs it on its own RTL (see Release 1.1).
 
 The scan shift simulation (``make scan-shift``) runs on the final netlists of
 every level, the top's with every partition instance in place. It traces each
@@ -1318,3 +1333,92 @@ Deriving the outline: LOADER utilization 58%, SMEM 52%, a channel of at most
      - 11.96 um
    * - Gaps between the LOADERs
      - about 5 um, holding the pass-through bus's repeaters
+
+Release 1.1
+===========
+
+Release 1.1 changes the AHB-Lite slave alone, as an ECO on the routed top of
+release 1.0. The slave answers a transfer with the two-cycle ERROR response of
+AHB-Lite when its word address is above 4, when it writes a read-only register,
+or when ``ahb_size`` is not a word. ID carries the revision, 1 from this release
+on, in bits [15:8] and reads 0x474C0104 at ``LANES = 4``. Every other transfer
+keeps the zero wait states and the OKAY response of release 1.0.
+:doc:`interface` gives the cycles and the outcome of each case in both
+releases. The partitions, their layouts and their views are those of release
+1.0, unchanged.
+
+The RTL, testbench, constraints and flow of release 1.0 stay as they are, so
+that ``make`` still rebuilds its database. The changes to the RTL and the
+testbench are kept as patches in ``eco/``, which ``make`` applies to a copy in
+``build/glu_eco1/src``. Release 1.1 is built in ``build/glu_eco1``, is signed
+off as the level ``glu_eco1`` (``signoff/glu_eco1.toml``, with the same limits
+as ``glu``), and keeps its views in ``views/glu_eco1/``. Release 1.0 stays
+buildable, and its DEFs, netlists and views come out byte for byte as before.
+``make signoff`` builds release 1.0, then the ECO, and signs off every level,
+``glu_eco1`` included.
+
+Slave of release 1.1
+--------------------
+
+``glu`` passes ``ahb_size`` to ``glu_ahb_csr`` beside the word address
+``ahb_addr[11:2]``. The slave decodes the three ERROR cases in the address phase
+and registers them in two response flops on ``hclk``, reset by the fabric reset,
+one for each ERROR cycle. ``ahb_readyout`` is the first flop inverted and
+``ahb_resp`` the OR of both, so both outputs come from flops. An answered
+transfer sets neither the write nor the read of its data phase, so it writes no
+register, reads 0 and sends no new CTRL value across the crossing. The estimate
+is under 60 cells with scan. The two new flops are scan flops and join the
+fabric chain, which grows by two flops.
+
+ECO layout
+----------
+
+The ECO starts from the top's final database of release 1.0, rebuilt from the
+committed files, and runs as scripted stages on it:
+
+#. Remove filler cells where the new cells go.
+#. Place the new cells of the synthesized netlist of release 1.1 in free sites
+   of the south strip beside the slave, and legalize them alone, with every cell
+   of release 1.0 locked.
+#. Connect the new flops to existing ``fab_clk`` leaf nets, so the clock tree
+   stays as it is.
+#. Restitch the fabric scan chain through the new flops.
+#. Route the touched nets again, incrementally.
+#. Repair hold on the extracted routes.
+#. Fill again, and write the DEF, netlist, SPEF, GDS and views.
+
+This plan does not yet give figures for the layout of release 1.1.
+
+Sign-off of release 1.1
+-----------------------
+
+Release 1.1 is signed off by these checks:
+
+* the whole sign-off run of ``glu_eco1`` on the ECO layout, with the
+  partitions' runs of release 1.0,
+* a ``[frozen]`` table against the final top of release 1.0 (ports, pins, pin
+  order, outline, placement and clock tree), which lists the added cells, the
+  removed filler and the new clock sinks as exceptions, each with its reason,
+* equivalence against the RTL of release 1.1 synthesized alone,
+* the function checks on the RTL of release 1.1,
+* the project's own checks on the RTL and layout of release 1.1 (flat timing,
+  clock targets, hold, SLVT and utilization targets, scan shift, the four-state
+  check and port budgets).
+
+The configuration of ``glu`` allows ``ahb_readyout`` and ``ahb_resp`` as
+constant outputs and ``ahb_size`` as unread inputs, because release 1.0 drives
+those outputs constant and never reads ``ahb_size``. Release 1.1 drives both
+outputs from flops and decodes ``ahb_size``, so the configuration of
+``glu_eco1`` drops these allowances. It keeps the unread ``ahb_addr[1:0]``,
+``ahb_trans[0]`` and ``ahb_wdata[31:4]``.
+
+The DRC check draws its windows by seed and cannot be aimed at the ECO. The
+ECO's windows (the bounding boxes of the changed cells and of the rerouted nets)
+are therefore listed, a fixed number of further seeds is drawn, and the run
+record states which ECO windows were checked and which were not.
+
+Hold is the main risk of the ECO. The new ``hclk`` paths start at AHB-Lite
+inputs whose minimum delay is 0 ps, and their delay cells go into a top whose
+hold cells already take 7.70% of its cell area against the limit of 8% (run
+R6). An answered write must not reach CTRL in any phase. Setup on ``fab_clk``
+has wide room at its period of 2,500 ps.

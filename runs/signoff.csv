@@ -17,6 +17,24 @@ glu,setup_slack_ns,0.088935
 glu,synth_cells,8820
 glu,timed_endpoints,24632
 glu,wire_length_um,347505
+glu_eco1,bench_cycles_per_100_tiles,336.8
+glu_eco1,bench_latency_cycles,29
+glu_eco1,bench_peak_cycles_per_100_tiles,400
+glu_eco1,bench_window_end_ns,3945.8
+glu_eco1,bench_window_start_ns,1216.8
+glu_eco1,cell_area_um2,2929.78
+glu_eco1,core_area_um2,34058.2
+glu_eco1,die_area_um2,89280.7
+glu_eco1,excepted_endpoints,598
+glu_eco1,exceptions,16
+glu_eco1,hold_slack_ns,0.012509
+glu_eco1,max_delays_ns,1
+glu_eco1,period_ns,1.0667
+glu_eco1,power_mw,177.324
+glu_eco1,setup_slack_ns,0.088935
+glu_eco1,synth_cells,8827
+glu_eco1,timed_endpoints,24644
+glu_eco1,wire_length_um,347867
 loader,bench_cycles_per_100_tiles,334.6
 loader,bench_latency_cycles,29
 loader,bench_peak_cycles_per_100_tiles,400

@@ -20,6 +20,13 @@ netlists and views byte for byte, passed its 15 steps with each level's figures 
 record, and `signoff run --release` on that build gave SIGNOFF PASS at every level (run R8). The
 RTL is frozen at the RTL of commit bbcfdfa (see the specification's RTL freeze section).
 
+Release 1.1 ([doc/release_1_1.rst](doc/release_1_1.rst)) adds the AHB-Lite ERROR response and a
+revision field in ID to the configuration slave, as an ECO on the routed top of release 1.0: the
+RTL and testbench changes are patches in `eco/`, and scripted stages add 51 cells to 1.0's final
+top, remove 15 and move none (run C1, commit 3cedc61). Its sign-off level `glu_eco1` has the limits
+of `glu`, a `[frozen]` table against 1.0's top and its own targets, and gave SIGNOFF PASS in run
+C1; the DRC draws of its ECO windows are run C2.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
@@ -91,6 +98,7 @@ Limits of these figures:
 | `constraints/` | SDC for each level and mode (func, shift) |
 | `flow/` | the layout scripts, one a stage, and the per-level settings |
 | `views/` | the LEF and the Liberty at SS, TT and FF of every level, with their manifest, as built by `make handoff-commit-views` |
+| `eco/` | release 1.1: the RTL and testbench patches, the functional patch generator, the ECO stages and their make rules |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the sign-off configurations, the locked limits and the list of open items |
 | `scripts/` | the project's own checks and reports: floorplan and scan targets, flat timing, clock targets, hold, SLVT and utilization targets, scan shift trace, port budgets, DRC window coverage, the hold table, the H-tree report, the manifest and the pictures |
@@ -110,13 +118,16 @@ command does not measure.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level, SMEM through placement, equivalence of its netlist, early sign-off at every level and the floorplan check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level, 1.1's included, SMEM through placement, equivalence of its netlist, early sign-off at every level, the four-state runs of 1.0 and 1.1 and the floorplan check |
 | `make place` | every level from synthesis through placement, in `build/` |
 | `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
-| `make signoff` | `make layouts`, then the whole sign-off run of each level and the project's own checks with their selftests; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1), then the whole sign-off run of loader, smem, glu and glu_eco1 and the project's own checks on both tops with their selftests; `SIGNOFF_FLAGS=--record` records the figures |
 | `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift`, `make port-budgets`, `make mutant-compare` | the project's own checks of what the command does not measure, each with a `-selftest` target |
 | `make handoff` | the hand-off folder of every level (GDS, LEF, Liberty, netlists, SPEF, SDC, reports) with its manifest, in `build/handoff` |
 | `make handoff-commit-views` | copies the LEF and Liberty of every level into `views/` with their manifest |
+| `make final-glu_eco1`, `make views-glu_eco1` | release 1.1: the patched sources, the synthesis of the 1.1 RTL, the ECO stages on 1.0's top, its GDS and views, in `build/glu_eco1` |
+| `make flat-timing-glu_eco1` and the like | the project's own checks on release 1.1 (flat timing, clock targets, targets, scan shift, port budgets, four-state run) |
+| `make handoff-glu_eco1`, `make eco-commit-views` | 1.1's hand-off folder with its manifest in `build/handoff_glu_eco1` (also made by `make handoff`), and its committed views in `views/glu_eco1/` |
 | `make drc-seeds` | the drc check with four further seeds at every level, then `make drc-coverage` (with a selftest) |
 | `make pictures` | the floorplan, placement and congestion pictures in `doc/` |
 | `make hold-table`, `make excerpts` | the hold budget of the top's inputs by bit, and excerpts of the flat timing and H-tree reports |
