@@ -200,7 +200,7 @@ in the plan.
        nets) are listed, a fixed number of further seeds is drawn, and the
        record states which ECO windows were checked and which were not.
      - DRC draws of the layout of release 1.1, with the table of ECO windows
-       in run record E1 (``runs/e1_eco.rst``): planned.
+       in run record C2.
    * - E2
      - ``glu_ahb_csr`` had no size input, and ``glu`` sent ``ahb_size`` only to
        its reduction of unused inputs, so a byte write to CTRL got OKAY and
@@ -210,15 +210,15 @@ in the plan.
      - ``glu`` passes ``ahb_size`` to the slave, and the configuration of
        ``glu_eco1`` drops those allowances.
      - ``+test=ahb_errors`` (every HSIZE against CTRL and a read-only
-       register) and the sign-off of ``glu_eco1`` without the allowances:
-       planned.
+       register) and the sign-off of ``glu_eco1`` without the allowances, run
+       C1.
    * - E3
      - ``ahb_readyout`` and ``ahb_resp`` now come from flops, and release 1.1
        could be signed off without a check that they are known after reset.
      - low
      - The four-state check runs on the RTL of release 1.1.
      - Four-state run (``glu_xcheck_tb``) of the RTL of release 1.1 in CI and
-       in ``make signoff``: planned.
+       in ``make signoff`` (``make xcheck-glu_eco1``), run C1.
 
 The pass also checked and found sound two ERROR responses back to back,
 cancelled transfers and HREADY from another slave, an answered write against

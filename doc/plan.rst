@@ -1166,9 +1166,10 @@ to release 1.1, passes on the RTL of release 1.0.
    * - ``+test=ahb_errors``
      - Release 1.1 only. Every HSIZE against CTRL and against a read-only
        register, reads and writes above word 4, ERROR responses back to back,
-       the transfer offered in the second ERROR cycle, and a fabric reset in
-       each ERROR cycle
-     - planned
+       the transfer offered in the second ERROR cycle, another slave's wait
+       states, a fabric reset in each ERROR cycle, and answered CTRL writes
+       during the CTRL handshake
+     - passes on the 1.1 RTL and netlist (run C1)
 
 In release 1.1 the testbench expects the ERROR response wherever
 :doc:`interface` gives it, in ``+test=csr`` too. All runs together must stay
@@ -1376,18 +1377,30 @@ ECO layout
 The ECO starts from the top's final database of release 1.0, rebuilt from the
 committed files, and runs as scripted stages on it:
 
-#. Remove filler cells where the new cells go.
-#. Place the new cells of the synthesized netlist of release 1.1 in free sites
-   of the south strip beside the slave, and legalize them alone, with every cell
-   of release 1.0 locked.
-#. Connect the new flops to existing ``fab_clk`` leaf nets, so the clock tree
-   stays as it is.
-#. Restitch the fabric scan chain through the new flops.
+#. Find the patch. Synthesis of the changed RTL restructures logic whose
+   function did not change, so the cones of every register input and output of
+   the synthesized netlists of 1.0 and 1.1 are compared over random vectors.
+   Seven differ and two registers are new. Their cones in the 1.1 netlist are
+   the cells to add, and the cells of 1.0 that only the replaced cones use are
+   the cells to remove.
+#. Take out the fill, remove those cells, add the new ones and move the changed
+   register inputs and output buffers onto them. Place the new cells in free
+   sites of the south strip beside the slave, and legalize them alone, with
+   every cell of release 1.0 locked.
+#. Connect the new flops to the ``fab_clk`` leaf net of the nearest fabric
+   register, so the clock tree stays as it is.
+#. Restitch the fabric scan chain through the new flops at its end. The chain is
+   cut at the first net on the scan output's path that feeds nothing else.
 #. Route the touched nets again, incrementally.
-#. Repair hold on the extracted routes.
-#. Fill again, and write the DEF, netlist, SPEF, GDS and views.
+#. Repair hold on the extracted routes at the patch's endpoints, with the top's
+   margin of 15 ps.
+#. Fill again, write the DEF, netlist, SPEF, GDS and views, and compare the
+   final netlist with the synthesized 1.1 netlist over random vectors.
 
-This plan does not yet give figures for the layout of release 1.1.
+Run C1 added 51 cells (45 of the cones, two flops, three input buffers of
+``ahb_size`` and one delay cell), removed 15 and moved none, and rerouted 242
+nets. The top's setup and hold slack equal those of release 1.0, and its hold
+cells take 7.69% of its cell area.
 
 Sign-off of release 1.1
 -----------------------
@@ -1397,8 +1410,9 @@ Release 1.1 is signed off by these checks:
 * the whole sign-off run of ``glu_eco1`` on the ECO layout, with the
   partitions' runs of release 1.0,
 * a ``[frozen]`` table against the final top of release 1.0 (ports, pins, pin
-  order, outline, placement and clock tree), which lists the added cells, the
-  removed filler and the new clock sinks as exceptions, each with its reason,
+  order, outline, placement and clock tree), which lists the removed cells and
+  the new clock sinks as exceptions, with the reason (the added cells and the
+  fill change no kept item),
 * equivalence against the RTL of release 1.1 synthesized alone,
 * the function checks on the RTL of release 1.1,
 * the project's own checks on the RTL and layout of release 1.1 (flat timing,

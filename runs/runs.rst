@@ -411,3 +411,14 @@ The records next to this file give the causes and fixes.
      - n/a
      - 0 beyond the stock rules
      - n/a
+   * - C1 (:doc:`c1_eco_layout`)
+     - 3cedc61
+     - glu_eco1
+     - ECO of release 1.1 on 1.0's final top to GDS, whole sign-off run, SIGNOFF PASS (31
+       checks, recorded); 51 cells added, 15 removed, none moved
+     - +88.9
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 2,930 (own cells)
