@@ -170,3 +170,8 @@ eco-commit-views: $(foreach file,$(ECO_COMMITTED_FILES),$(call handoff_field,$(f
 	@$(foreach file,$(ECO_COMMITTED_FILES),cp $(call handoff_field,$(file),2) $(COMMITTED_VIEWS)/glu_eco1/$(notdir $(call handoff_field,$(file),1));)
 	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS)/glu_eco1 --output $(COMMITTED_VIEWS)/glu_eco1/MANIFEST \
 	  --ignore $(COMMITTED_VIEWS) $(foreach file,$(ECO_COMMITTED_FILES),'$(notdir $(call handoff_manifest_entry,$(file)))')
+
+# Picture of the ECO against release 1.0's final top
+$(PICTURE_DIR)/eco_glu_eco1.png: $(BUILD)/glu/final/glu.def $(ECO_DIR)/final/glu.def scripts/layout_picture.py
+	@mkdir -p $(@D)
+	$(call picture_run,eco $(BUILD)/glu/final/glu.def $(ECO_DIR)/final/glu.def $@ --lef $(PICTURE_LEFS)) --height 700

@@ -795,6 +795,66 @@ def congestion(arguments):
     canvas.save(arguments.output, frame.frame, frame.width)
 
 
+# ECO of the top: its new and removed cells and the nets routed again, around the change
+def eco(arguments):
+    sizes, _pins, _outputs = read_lef(arguments.lef)
+    wired = lambda name, connections: True
+    before = Design(arguments.before, route_filter=wired)
+    after = Design(arguments.def_file, route_filter=wired)
+    logic = lambda design: {name for name, (master, *_rest) in design.components.items() if not PHYSICAL_CELLS.match(master)}
+    added = sorted(logic(after) - logic(before))
+    removed = sorted(logic(before) - logic(after))
+    rerouted = sorted(name for name in after.routes if before.routes.get(name) != after.routes[name])
+
+    # Frame the new and removed cells with a margin
+    boxes = [after.box(name, sizes) for name in added] + [before.box(name, sizes) for name in removed]
+    margin = arguments.margin
+    area = [max(after.die[0], min(box[0] for box in boxes) - margin), max(after.die[1], min(box[1] for box in boxes) - margin),
+            min(after.die[2], max(box[2] for box in boxes) + margin), min(after.die[3], max(box[3] for box in boxes) + margin)]
+    inside = lambda box: box[2] > area[0] and box[0] < area[2] and box[3] > area[1] and box[1] < area[3]
+
+    canvas = Canvas()
+    frame = Frame(canvas, area, arguments.width, arguments.height, 330,
+                  f"Release 1.1 ECO of the top, {area[2] - area[0]:.0f} x {area[3] - area[1]:.0f} um at ({area[0]:.0f}, {area[1]:.0f})")
+    kept = canvas.style(0xd8d8d8, 0xb0b0b0, 0, 1, order=1)
+    fill = canvas.style(0xf2f2f2, 0xe0e0e0, 0, 1, order=0)
+    new = canvas.style(0xd0103a, 0x800010, 0, 1, order=4)
+    gone = canvas.style(0x1f5fbf, 0x1f5fbf, 1, 2, order=5)
+    wire = canvas.style(0xe07b00, 0xe07b00, 0, 1, order=3)
+    port = canvas.style(0x7b3fb5, order=6)
+    canvas.box(frame.swatch_frame, *area)
+    for name, (master, *_rest) in after.components.items():
+        box = after.box(name, sizes) if master in sizes else None
+        if box is None or not inside(box) or name in added or sizes[master][1] > 1.0:
+            continue
+        canvas.box(fill if PHYSICAL_CELLS.match(master) else kept, *box)
+    for name in added:
+        canvas.box(new, *after.box(name, sizes))
+    for name in removed:
+        canvas.box(gone, *before.box(name, sizes))
+    half = 0.02
+    for name in rerouted:
+        for _layer, x1, y1, x2, y2 in after.routes[name]:
+            low_x, low_y = max(min(x1, x2), area[0]), max(min(y1, y2), area[1])
+            high_x, high_y = min(max(x1, x2), area[2]), min(max(y1, y2), area[3])
+            if low_x <= high_x and low_y <= high_y:
+                canvas.box(wire, low_x - half, low_y - half, high_x + half, high_y + half)
+    for name, (x, y) in after.ports.items():
+        if inside((x, y, x, y)):
+            canvas.marker(port, x, y, 0.6, "diamond")
+
+    frame.heading("Cells")
+    frame.entry(new, f"added ({len(added)})")
+    frame.entry(gone, f"removed ({len(removed)})")
+    frame.entry(kept, "kept from release 1.0")
+    frame.entry(fill, "fill and taps")
+    frame.gap()
+    frame.heading("Wires and pins")
+    frame.entry(wire, f"nets routed again ({len(rerouted)})", "line")
+    frame.entry(port, "ports", "diamond")
+    canvas.save(arguments.output, frame.frame, frame.width)
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("floorplan")
@@ -821,5 +881,14 @@ command.add_argument("--lef", nargs="*", default=[])
 command.add_argument("--width", type=int, default=1000)
 command.add_argument("--height", type=int, default=1100)
 command.set_defaults(run=congestion)
+command = commands.add_parser("eco")
+command.add_argument("before")
+command.add_argument("def_file")
+command.add_argument("output")
+command.add_argument("--lef", nargs="+", required=True)
+command.add_argument("--margin", type=float, default=6.0)
+command.add_argument("--width", type=int, default=1000)
+command.add_argument("--height", type=int, default=1100)
+command.set_defaults(run=eco)
 arguments = parser.parse_args()
 arguments.run(arguments)
