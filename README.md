@@ -27,6 +27,8 @@ top, remove 15 and move none (run C1, commit 3cedc61). Its sign-off level `glu_e
 of `glu`, a `[frozen]` table against 1.0's top and its own targets, and gave SIGNOFF PASS in run
 C1; the DRC draws of its ECO windows are run C2.
 
+![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, and the nets routed again](doc/eco_glu_eco1.png)
+
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit |
