@@ -165,3 +165,4 @@ include flow/drc_seeds.mk
 include scripts/mutant_compare.mk
 include eco/glu_eco1.mk
 include eco/glu_eco1_checks.mk
+include eco/glu_eco1_drc.mk

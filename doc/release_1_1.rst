@@ -79,8 +79,10 @@ Closed and open
      - no unknown output after reset, AHB outputs known from the first fabric reset edge
      - C1 (``make xcheck-glu_eco1``), CI
    * - DRC of the ECO's windows (case E1)
-     - see run C2
-     - C2
+     - no marker beyond the stock rules in the whole run's draw and four further draws; of the
+       308 ECO windows (66 cells, 242 nets), 276 checked wholly, 32 partly (pass-through nets on
+       M7), none missed
+     - C2, 7b1a555
 
 The limits of release 1.0 stand for release 1.1, with its open items: the SRAM model has typical
 timing views only, the DRC deck samples windows, and the thinnest margins are 1.0's.

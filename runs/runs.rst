@@ -422,3 +422,14 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - 2,930 (own cells)
+   * - C2 (:doc:`c2_eco_drc`)
+     - 7b1a555
+     - glu_eco1
+     - drc check on C1's layout, four further seeds besides the whole run's draw; 308 ECO
+       windows, 276 checked wholly, 32 partly (pass-through nets on M7), none missed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 beyond the stock rules
+     - n/a

@@ -25,7 +25,8 @@ revision field in ID to the configuration slave, as an ECO on the routed top of 
 RTL and testbench changes are patches in `eco/`, and scripted stages add 51 cells to 1.0's final
 top, remove 15 and move none (run C1, commit 3cedc61). Its sign-off level `glu_eco1` has the limits
 of `glu`, a `[frozen]` table against 1.0's top and its own targets, and gave SIGNOFF PASS in run
-C1; the DRC draws of its ECO windows are run C2.
+C1. The whole run's DRC draw and four further draws found no marker beyond the stock rules and
+reached all 308 of the ECO's windows, 276 of them wholly (run C2).
 
 ![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, and the nets routed again](doc/eco_glu_eco1.png)
 
