@@ -7,7 +7,7 @@ tensor cores of one shader core as 16-row tiles.
 
 These documents describe release 1.1, which changes only the AHB-Lite
 configuration slave, and give the behaviour of release 1.0 wherever it differs.
-The release note covers release 1.0.
+Each release has its own release note.
 
 .. toctree::
    :maxdepth: 2
@@ -17,3 +17,4 @@ The release note covers release 1.0.
    integration
    design_review
    release
+   release_1_1
