@@ -13,7 +13,9 @@ which differ from 280929e in records and ``signoff/pending`` alone) and gave SIG
 loader, smem and glu. Run R8 repeated ``make signoff`` on a clean clone of commit 4f1512d, which
 states this release: it rebuilt R6's DEFs, netlists and views byte for byte, passed all 15 steps
 with each level's figures equal to R6's record, and ``signoff run --release`` on its build gave
-SIGNOFF PASS at every level. Later commits change records, notes and the CI script alone.
+SIGNOFF PASS at every level. Later commits change records, notes and the CI script, and add
+release 1.1 (:doc:`release_1_1`) beside this release without changing a file that it is built
+from; run R9 rebuilt this release's DEFs, netlists and views byte for byte.
 
 Closed
 ======

@@ -55,8 +55,8 @@ Closed and open
      - Figure
      - Run and commit
    * - Whole sign-off of ``glu_eco1`` with the partitions' runs of 1.0
-     - SIGNOFF PASS
-     - C1, 3cedc61
+     - SIGNOFF PASS, recorded; again with ``--release`` on a clean clone
+     - C1, 3cedc61; R9, 33cebe1
    * - ``[frozen]``: ports, pins, pin order, outline, placement and clock tree of 1.0's top
      - kept; 15 removed cells and 2 new clock sinks listed
      - C1
@@ -94,4 +94,17 @@ Both releases are built from one checkout. ``make layouts`` builds release 1.0 a
 ``make signoff`` signs off loader, smem, glu and glu_eco1 and runs the project's checks on both
 tops, and ``make handoff`` writes 1.0's hand-off folder (``build/handoff``) and 1.1's
 (``build/handoff_glu_eco1``, the top of 1.1 with the partitions of 1.0), each with its manifest.
-Release 1.0's DEFs, netlists and views come out byte for byte as in runs R6 and R8.
+Run R9 did so on a clean clone of commit 33cebe1 with ``SIGNOFF_FLAGS=--release``: all 27 steps
+passed in 5,789 s, with SIGNOFF PASS at the four levels. Release 1.0's DEFs, netlists and views
+came out byte for byte as in runs R6 and R8, and release 1.1's as in run C1. Later commits
+change records, notes, pictures and the DRC window script of run C2 alone.
+
+To rebuild and sign off both releases from a clean clone, with ``CI`` unset:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff
+
+Release 1.0 alone is ``make final-glu views-glu`` and the runs of loader, smem and glu; release
+1.1 is ``make final-glu_eco1 views-glu_eco1`` on top of it.

@@ -433,3 +433,14 @@ The records next to this file give the causes and fixes.
      - n/a
      - 0 beyond the stock rules
      - n/a
+   * - R9 (:doc:`r9_release_1_1`)
+     - 33cebe1
+     - loader, smem, glu, glu_eco1
+     - clean-clone make signoff of both releases with --release (27 of 27 steps), SIGNOFF PASS at
+       every level; 1.0 byte for byte R8's, 1.1 byte for byte C1's
+     - as R6 and C1
+     - 0
+     - as R6 and C1
+     - 0
+     - 0
+     - as R6 and C1

@@ -26,7 +26,10 @@ RTL and testbench changes are patches in `eco/`, and scripted stages add 51 cell
 top, remove 15 and move none (run C1, commit 3cedc61). Its sign-off level `glu_eco1` has the limits
 of `glu`, a `[frozen]` table against 1.0's top and its own targets, and gave SIGNOFF PASS in run
 C1. The whole run's DRC draw and four further draws found no marker beyond the stock rules and
-reached all 308 of the ECO's windows, 276 of them wholly (run C2).
+reached all 308 of the ECO's windows, 276 of them wholly (run C2). `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit 33cebe1 rebuilt both releases and passed all 27 steps in 5,789 s, with
+SIGNOFF PASS at loader, smem, glu and glu_eco1; 1.0's DEFs, netlists and views came out byte for
+byte as in R6 and R8, and 1.1's as in C1 (run R9). `signoff/pending` lists nothing.
 
 ![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, and the nets routed again](doc/eco_glu_eco1.png)
 
