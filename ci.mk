@@ -2,12 +2,12 @@
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_DIR       := $(BUILD)/ci
+CI_DIR       := $(BUILD)/ci$(grade_suffix)
 CI_LEVELS    := glu loader smem glu_eco1
 
 # Placed and stitched SMEM from the flow, as DEF and netlist
-PLACED_DEF_smem     ?= $(BUILD)/smem/6_place.def
-PLACED_NETLIST_smem ?= $(BUILD)/smem/6_place.v
+PLACED_DEF_smem     ?= $(call level_dir,smem)/6_place.def
+PLACED_NETLIST_smem ?= $(call level_dir,smem)/6_place.v
 
 # Equivalence of the placed SMEM: scan shift held off, scan outputs tied low in the RTL, SRAMs
 # compared at their pins
@@ -18,8 +18,8 @@ EQUIV_BOXES       := fakeram_256x128
 EQUIV_BOX_FILES   := tb/fakeram_256x128.sv
 
 # Layout or netlist that the early sign-off judges at each level
-EARLY_glu    ?= $(BUILD)/glu/synth/glu.v
-EARLY_loader ?= $(BUILD)/loader/synth/loader.v
+EARLY_glu    ?= $(call level_dir,glu)/synth/glu.v
+EARLY_loader ?= $(call level_dir,loader)/synth/loader.v
 EARLY_glu_eco1 ?= $(BUILD)/glu_eco1/synth/glu.v
 EARLY_smem   ?= $(PLACED_DEF_smem)
 
@@ -81,7 +81,7 @@ ci-step-equiv:
 # Show that the proof fails on the placed SMEM with one AND gate turned into an OR gate
 # This takes several minutes, so it stays out of the CI run.
 .PHONY: equiv-selftest
-equiv-selftest: $(BUILD)/smem/6_place.odb
+equiv-selftest: $(call level_dir,smem)/6_place.odb
 	@mkdir -p $(CI_DIR)/equiv_selftest
 	sed -E '0,/^( *)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(PLACED_NETLIST_smem) > $(CI_DIR)/equiv_selftest/smem_gate_changed.v
 	@if cmp -s $(PLACED_NETLIST_smem) $(CI_DIR)/equiv_selftest/smem_gate_changed.v; then echo "selftest: no AND gate to change"; exit 1; fi
@@ -103,7 +103,7 @@ ci-step-floorplan-selftest: check-floorplan-selftest
 check-floorplan-loader check-floorplan-smem check-floorplan-glu: check-floorplan-%:
 	@mkdir -p $(CI_DIR)
 	@status=0; \
-	$(call level_env,$*) FLOORPLAN_LEVEL=$* FLOORPLAN_DESIGN=$(or $(FLOORPLAN_DESIGN),$(PLACED_DEF_$*),$(BUILD)/$*/6_place.def) \
+	$(call level_env,$*) FLOORPLAN_LEVEL=$* FLOORPLAN_DESIGN=$(or $(FLOORPLAN_DESIGN),$(PLACED_DEF_$*),$(call level_dir,$*)/6_place.def) \
 	  $(call pnr_run,scripts/check_floorplan.tcl,$(CI_DIR)/floorplan_$*.log) || status=$$?; \
 	grep -E '^(PASS|FAIL|Reading|Found|Chains|[0-9]+ checks|FLOORPLAN)' $(CI_DIR)/floorplan_$*.log || true; \
 	exit $$status
@@ -123,11 +123,11 @@ check-floorplan-selftest:
 # Four-state run: no control output unknown after reset, with every enable clear
 .PHONY: xcheck
 xcheck:
-	@mkdir -p $(BUILD)/xcheck
+	@mkdir -p $(BUILD)/xcheck$(grade_suffix)
 	@echo "xcheck: four-state run of glu from an unknown start"
-	@status=0; $(call xcheck_run,$(BUILD)/xcheck/xcheck.log) || status=$$?; \
-	tail -3 $(BUILD)/xcheck/xcheck.log; \
-	test $$status -eq 0 && grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+	@status=0; $(call xcheck_run,$(BUILD)/xcheck$(grade_suffix)/xcheck.log) || status=$$?; \
+	tail -3 $(BUILD)/xcheck$(grade_suffix)/xcheck.log; \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(BUILD)/xcheck$(grade_suffix)/xcheck.log
 
 ci-step-xcheck: xcheck
 ci-step-xcheck-glu_eco1: xcheck-glu_eco1

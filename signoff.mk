@@ -1,6 +1,6 @@
 # Sign-off of every level
 
-SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_DIR   := $(BUILD)/signoff$(grade_suffix)
 SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets scan-shift port-budgets \
 	mutant-compare flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest \
 	port-budgets-selftest mutant-compare-selftest \

@@ -60,76 +60,76 @@ backend_settings = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_LAY
 # Run one stage of a level at the slow and fast corners, or at the corners given
 # $(call backend_stage,LEVEL,SCRIPT,NAME[,CORNERS[,SETTINGS]])
 define backend_stage
-	@mkdir -p $(BUILD)/$(1)/logs
+	@mkdir -p $(call level_dir,$(1))/logs
 	@echo "flow: $(1) $(3)"
 	@start=$$(date +%s); \
 	$(call level_env,$(1)) $(call corner_env,$(1),$(or $(4),ss ff)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_$(1))" HOLD_MARGIN=$(call hold_margin,$(1)) $(5) \
-	  $(call pnr_run,$(FLOW_DIR)/$(2),$(BUILD)/$(1)/logs/$(3).log) \
-	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(3).time
+	  $(call pnr_run,$(FLOW_DIR)/$(2),$(call level_dir,$(1))/logs/$(3).log) \
+	  || { tail -20 $(call level_dir,$(1))/logs/$(3).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(call level_dir,$(1))/logs/$(3).time
 endef
 
 backend_files = $(call stage_files,$(1)) $(FLOW_DIR)/backend_util.tcl $(call corner_macro_libs,$(1),ff) $(call corner_macro_libs,$(1),tt)
 
 define backend_rules
 .PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
-cts-$(1): $(BUILD)/$(1)/7_cts.odb
-route-$(1): $(BUILD)/$(1)/9_route.odb
-final-$(1): $(BUILD)/$(1)/final/$(1).gds
-views-$(1): $(BUILD)/$(1)/views/$(TOP_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(TOP_$(1))_$(corner).lib)
+cts-$(1): $(call level_dir,$(1))/7_cts.odb
+route-$(1): $(call level_dir,$(1))/9_route.odb
+final-$(1): $(call level_dir,$(1))/final/$(1).gds
+views-$(1): $(call level_dir,$(1))/views/$(TOP_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(call level_dir,$(1))/views/$(TOP_$(1))_$(corner).lib)
 
 # Clock tree and repair after it
-$(BUILD)/$(1)/7_cts.stamp: $(BUILD)/$(1)/6_place.odb FORCE
+$(call level_dir,$(1))/7_cts.stamp: $(call level_dir,$(1))/6_place.odb FORCE
 	$$(call write_stamp,$$< $(FLOW_DIR)/cts.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)))
 
-$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.stamp
+$(call level_dir,$(1))/7_cts.odb: $(call level_dir,$(1))/7_cts.stamp
 	$$(call backend_stage,$(1),cts.tcl,7_cts)
 
 # Global route, antennas and repair on the routes
-$(BUILD)/$(1)/8_global_route.stamp: $(BUILD)/$(1)/7_cts.odb FORCE
+$(call level_dir,$(1))/8_global_route.stamp: $(call level_dir,$(1))/7_cts.odb FORCE
 	$$(call write_stamp,$$< $(FLOW_DIR)/global_route.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)))
 
-$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/8_global_route.stamp
+$(call level_dir,$(1))/8_global_route.odb: $(call level_dir,$(1))/8_global_route.stamp
 	$$(call backend_stage,$(1),global_route.tcl,8_global_route)
 
 # Detailed route
-$(BUILD)/$(1)/9_route.stamp: $(BUILD)/$(1)/8_global_route.odb FORCE
+$(call level_dir,$(1))/9_route.stamp: $(call level_dir,$(1))/8_global_route.odb FORCE
 	$$(call write_stamp,$$< $(FLOW_DIR)/route.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)))
 
-$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/9_route.stamp
+$(call level_dir,$(1))/9_route.odb: $(call level_dir,$(1))/9_route.stamp
 	$$(call backend_stage,$(1),route.tcl,9_route)
 
 # ECO on the extracted routes: slew, load and fan-out, then hold with a small margin, since the
 # wires are extracted and sign-off's extraction read SMEM's hold within 2 ps of the flow's
-$(BUILD)/$(1)/9_eco.stamp: $(BUILD)/$(1)/9_route.odb FORCE
+$(call level_dir,$(1))/9_eco.stamp: $(call level_dir,$(1))/9_route.odb FORCE
 	$$(call write_stamp,$$< $(FLOW_DIR)/eco.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)) $(ECO_HOLD_MARGIN))
 
-$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.stamp
+$(call level_dir,$(1))/9_eco.odb: $(call level_dir,$(1))/9_eco.stamp
 	$$(call backend_stage,$(1),eco.tcl,9_eco,,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 # Fill, final database, DEF, netlist and parasitics
-$(BUILD)/$(1)/10_final.stamp: $(BUILD)/$(1)/9_eco.odb FORCE
+$(call level_dir,$(1))/10_final.stamp: $(call level_dir,$(1))/9_eco.odb FORCE
 	$$(call write_stamp,$$< $(FLOW_DIR)/finish.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)))
 
-$(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: $(BUILD)/$(1)/10_final.stamp
+$(call level_dir,$(1))/10_final.odb $(call level_dir,$(1))/final/$(1).def $(call level_dir,$(1))/final/$(1).v &: $(call level_dir,$(1))/10_final.stamp
 	$$(call backend_stage,$(1),finish.tcl,10_final,,ROUTED_STAGE=9_eco)
 
 # Stream with the cells' layouts, which stay instances
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS)
+$(call level_dir,$(1))/final/$(1).gds: $(call level_dir,$(1))/final/$(1).def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS)
 	@echo "flow: $(1) stream"
-	@$$(call gds_merge,$$<,$$@.tmp,$(TOP_$(1)),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)),$(CELL_GDS),$(LAYER_TECH),$(BUILD)/$(1)/logs/stream.log) \
-	  || { tail -20 $(BUILD)/$(1)/logs/stream.log; exit 1; }
+	@$$(call gds_merge,$$<,$$@.tmp,$(TOP_$(1)),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)),$(CELL_GDS),$(LAYER_TECH),$(call level_dir,$(1))/logs/stream.log) \
+	  || { tail -20 $(call level_dir,$(1))/logs/stream.log; exit 1; }
 	@mv $$@.tmp $$@
 
 # Abstract and the slow corner's model, then the other corners' models, one session each
 # Each session also writes the mean register clock arrival of its corner, for the top's budgets.
-$(BUILD)/$(1)/views/$(TOP_$(1)).lef $(BUILD)/$(1)/views/$(TOP_$(1))_ss.lib $(BUILD)/$(1)/views/$(TOP_$(1))_ss.latency &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
+$(call level_dir,$(1))/views/$(TOP_$(1)).lef $(call level_dir,$(1))/views/$(TOP_$(1))_ss.lib $(call level_dir,$(1))/views/$(TOP_$(1))_ss.latency &: $(call level_dir,$(1))/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
 	$$(call backend_stage,$(1),views.tcl,views_ss,ss,VIEW_CORNER=ss VIEW_LEF=1)
 
-$(BUILD)/$(1)/views/$(TOP_$(1))_tt.lib $(BUILD)/$(1)/views/$(TOP_$(1))_tt.latency &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
+$(call level_dir,$(1))/views/$(TOP_$(1))_tt.lib $(call level_dir,$(1))/views/$(TOP_$(1))_tt.latency &: $(call level_dir,$(1))/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
 	$$(call backend_stage,$(1),views.tcl,views_tt,tt,VIEW_CORNER=tt)
 
-$(BUILD)/$(1)/views/$(TOP_$(1))_ff.lib $(BUILD)/$(1)/views/$(TOP_$(1))_ff.latency &: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
+$(call level_dir,$(1))/views/$(TOP_$(1))_ff.lib $(call level_dir,$(1))/views/$(TOP_$(1))_ff.latency &: $(call level_dir,$(1))/10_final.odb $(FLOW_DIR)/views.tcl $$(call backend_files,$(1))
 	$$(call backend_stage,$(1),views.tcl,views_ff,ff,VIEW_CORNER=ff)
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))

@@ -1,6 +1,6 @@
 # DRC on further window draws
 
-DRC_DIR    ?= $(BUILD)/drc
+DRC_DIR    ?= $(BUILD)/drc$(grade_suffix)
 DRC_LEVELS ?= loader smem glu
 DRC_SEEDS  ?= 1 2 3 4
 DRC_JOBS   ?= 4

@@ -1,9 +1,9 @@
 # Hand-off of every level and the committed views
 
-HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_DIR       ?= $(BUILD)/handoff$(grade_suffix)
 HANDOFF_MODES     ?= func shift
 HANDOFF_BUDGETS   ?= 0
-BUDGETS_DIR       ?= $(BUILD)/budgets
+BUDGETS_DIR       ?= $(BUILD)/budgets$(grade_suffix)
 PORT_BUDGET_FILES ?= $(wildcard $(BUDGETS_DIR)/table.txt)
 COMMITTED_VIEWS   ?= views
 HTREE_CORNERS     ?= ss ff
@@ -14,55 +14,55 @@ handoff_space     := $() $()
 
 # Views of the top, one session a corner, as for the partitions
 # Each corner's model of the top is timed with the partitions' views of that corner.
-GLU_VIEWS := $(BUILD)/glu/views/glu.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/glu/views/glu_$(corner).lib)
-glu_view_files = $(BUILD)/glu/10_final.odb $(BUILD)/glu/final/glu.spef $(FLOW_DIR)/views.tcl $(call backend_files,glu)
+GLU_VIEWS := $(call level_dir,glu)/views/glu.lef $(foreach corner,$(VIEW_CORNERS),$(call level_dir,glu)/views/glu_$(corner).lib)
+glu_view_files = $(call level_dir,glu)/10_final.odb $(call level_dir,glu)/final/glu.spef $(FLOW_DIR)/views.tcl $(call backend_files,glu)
 
 views-glu: $(GLU_VIEWS)
 
-$(BUILD)/glu/views/glu.lef $(BUILD)/glu/views/glu_ss.lib &: $(glu_view_files)
+$(call level_dir,glu)/views/glu.lef $(call level_dir,glu)/views/glu_ss.lib &: $(glu_view_files)
 	$(call backend_stage,glu,views.tcl,views_ss,ss,VIEW_CORNER=ss VIEW_LEF=1)
 
-$(BUILD)/glu/views/glu_tt.lib: $(glu_view_files)
+$(call level_dir,glu)/views/glu_tt.lib: $(glu_view_files)
 	$(call backend_stage,glu,views.tcl,views_tt,tt,VIEW_CORNER=tt)
 
-$(BUILD)/glu/views/glu_ff.lib: $(glu_view_files)
+$(call level_dir,glu)/views/glu_ff.lib: $(glu_view_files)
 	$(call backend_stage,glu,views.tcl,views_ff,ff,VIEW_CORNER=ff)
 
 # Netlists with every cell, fill and taps included
-physical-netlists: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level)_physical.v)
+physical-netlists: $(foreach level,$(LEVELS),$(call level_dir,$(level))/final/$(level)_physical.v)
 
 define physical_netlist_rule
-$(BUILD)/$(1)/final/$(1)_physical.v: $(BUILD)/$(1)/10_final.odb $(FLOW_DIR)/physical_netlist.tcl
+$(call level_dir,$(1))/final/$(1)_physical.v: $(call level_dir,$(1))/10_final.odb $(FLOW_DIR)/physical_netlist.tcl
 	$$(call layout_stage,$(1),physical_netlist.tcl,physical_netlist,func)
 endef
 $(foreach level,$(LEVELS),$(eval $(call physical_netlist_rule,$(level))))
 
 # H-tree of the final top: buffers, wire by layer and tap arrivals at each corner
-HTREE_REPORT := $(BUILD)/glu/reports/htree_final.rpt
+HTREE_REPORT := $(call level_dir,glu)/reports/htree_final.rpt
 
 htree-report: $(HTREE_REPORT)
 
-$(HTREE_REPORT): $(BUILD)/glu/10_final.odb $(BUILD)/glu/final/glu.spef scripts/htree_report.tcl $(SDC_FUNC_glu) \
+$(HTREE_REPORT): $(call level_dir,glu)/10_final.odb $(call level_dir,glu)/final/glu.spef scripts/htree_report.tcl $(SDC_FUNC_glu) \
     $(foreach corner,$(HTREE_CORNERS),$(MACRO_LIBS_glu_$(corner)))
-	@mkdir -p $(@D) $(BUILD)/glu/logs
+	@mkdir -p $(@D) $(call level_dir,glu)/logs
 	@echo "handoff: H-tree report"
-	@$(call corner_env,glu,$(HTREE_CORNERS)) HTREE_DB=$(BUILD)/glu/10_final.odb HTREE_SPEF=$(BUILD)/glu/final/glu.spef \
+	@$(call corner_env,glu,$(HTREE_CORNERS)) HTREE_DB=$(call level_dir,glu)/10_final.odb HTREE_SPEF=$(call level_dir,glu)/final/glu.spef \
 	  HTREE_SDC=$(SDC_FUNC_glu) HTREE_CLOCK=core_clk HTREE_REPORT=$@.tmp \
-	  $(call pnr_run,scripts/htree_report.tcl,$(BUILD)/glu/logs/htree_report.log) \
-	  || { tail -20 $(BUILD)/glu/logs/htree_report.log; exit 1; }
-	@grep '^htree: ' $(BUILD)/glu/logs/htree_report.log
+	  $(call pnr_run,scripts/htree_report.tcl,$(call level_dir,glu)/logs/htree_report.log) \
+	  || { tail -20 $(call level_dir,glu)/logs/htree_report.log; exit 1; }
+	@grep '^htree: ' $(call level_dir,glu)/logs/htree_report.log
 	@mv $@.tmp $@
 
 # Files of the hand-off, each as DESTINATION|SOURCE|LEVEL|VIEW|CORNER_OR_MODE|TARGET
 # Every corner's parasitics come from the one extraction of the final layout.
 define level_handoff
-HANDOFF_FILES += $(1)/$(2).gds|$(BUILD)/$(1)/final/$(1).gds|$(1)|gds|-|final-$(1)
-HANDOFF_FILES += $(1)/$(2).lef|$(BUILD)/$(1)/views/$(2).lef|$(1)|lef|-|views-$(1)
-HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib|$(BUILD)/$(1)/views/$(2)_$(corner).lib|$(1)|liberty|$(corner)|views-$(1))
-HANDOFF_FILES += $(1)/$(2).v|$(BUILD)/$(1)/final/$(1).v|$(1)|netlist|-|final-$(1)
-HANDOFF_FILES += $(1)/$(2)_pg.v|$(BUILD)/$(1)/final/$(1)_pg.v|$(1)|netlist_supplies|-|final-$(1)
-HANDOFF_FILES += $(1)/$(2)_physical.v|$(BUILD)/$(1)/final/$(1)_physical.v|$(1)|netlist_physical|-|physical-netlists
-HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).spef|$(BUILD)/$(1)/final/$(1).spef|$(1)|spef|$(corner)|final-$(1))
+HANDOFF_FILES += $(1)/$(2).gds|$(call level_dir,$(1))/final/$(1).gds|$(1)|gds|-|final-$(1)
+HANDOFF_FILES += $(1)/$(2).lef|$(call level_dir,$(1))/views/$(2).lef|$(1)|lef|-|views-$(1)
+HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib|$(call level_dir,$(1))/views/$(2)_$(corner).lib|$(1)|liberty|$(corner)|views-$(1))
+HANDOFF_FILES += $(1)/$(2).v|$(call level_dir,$(1))/final/$(1).v|$(1)|netlist|-|final-$(1)
+HANDOFF_FILES += $(1)/$(2)_pg.v|$(call level_dir,$(1))/final/$(1)_pg.v|$(1)|netlist_supplies|-|final-$(1)
+HANDOFF_FILES += $(1)/$(2)_physical.v|$(call level_dir,$(1))/final/$(1)_physical.v|$(1)|netlist_physical|-|physical-netlists
+HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).spef|$(call level_dir,$(1))/final/$(1).spef|$(1)|spef|$(corner)|final-$(1))
 HANDOFF_FILES += $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc|constraints/$(1)_$(mode).sdc|$(1)|sdc|$(mode)|handoff)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_handoff,$(level),$(TOP_$(level)))))
@@ -101,8 +101,8 @@ handoff: $(foreach file,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(call handoff_field,$(f
 
 # Committed LEF and Liberty of every level, with their manifest
 # The sign-off configurations compare these with a rebuild ([[rebuilt]]).
-COMMITTED_FILES := $(foreach level,$(LEVELS),$(level)/$(TOP_$(level)).lef|$(BUILD)/$(level)/views/$(TOP_$(level)).lef|$(level)|lef|-|views-$(level) \
-	$(foreach corner,$(VIEW_CORNERS),$(level)/$(TOP_$(level))_$(corner).lib|$(BUILD)/$(level)/views/$(TOP_$(level))_$(corner).lib|$(level)|liberty|$(corner)|views-$(level)))
+COMMITTED_FILES := $(foreach level,$(LEVELS),$(level)/$(TOP_$(level)).lef|$(call level_dir,$(level))/views/$(TOP_$(level)).lef|$(level)|lef|-|views-$(level) \
+	$(foreach corner,$(VIEW_CORNERS),$(level)/$(TOP_$(level))_$(corner).lib|$(call level_dir,$(level))/views/$(TOP_$(level))_$(corner).lib|$(level)|liberty|$(corner)|views-$(level)))
 
 handoff-commit-views: $(foreach file,$(COMMITTED_FILES),$(call handoff_field,$(file),2))
 	@$(foreach file,$(COMMITTED_FILES),mkdir -p $(dir $(COMMITTED_VIEWS)/$(call handoff_field,$(file),1)); \

@@ -15,8 +15,8 @@ MACRO_LEFS_loader :=
 MACRO_LIBS_loader :=
 MACRO_LEFS_smem   := $(SRAM_LEF)
 MACRO_LIBS_smem   := $(SRAM_LIB)
-MACRO_LEFS_glu    := $(BUILD)/loader/views/glu_loader.lef $(BUILD)/smem/views/glu_smem.lef
-MACRO_LIBS_glu    := $(BUILD)/loader/views/glu_loader_ss.lib $(BUILD)/smem/views/glu_smem_ss.lib
+MACRO_LEFS_glu    := $(call level_dir,loader)/views/glu_loader.lef $(call level_dir,smem)/views/glu_smem.lef
+MACRO_LIBS_glu    := $(call level_dir,loader)/views/glu_loader_ss.lib $(call level_dir,smem)/views/glu_smem_ss.lib
 
 # Macros of synthesis
 # The top reads the timing models of the routed partitions, so that its netlist names them as

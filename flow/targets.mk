@@ -1,7 +1,7 @@
 # Hold buffer, SLVT and utilization targets of the final layouts
 
 TARGETS_LEVELS ?= loader smem glu
-TARGETS_DIR    ?= $(BUILD)/targets
+TARGETS_DIR    ?= $(BUILD)/targets$(grade_suffix)
 
 # Limits of the specification in percent: hold buffers under this share of the cell area, SLVT
 # at most this share of the cells
@@ -9,7 +9,7 @@ HOLD_AREA_PCT ?= 8
 SLVT_PCT      ?= 28
 
 # Final database of a level
-targets_database = $(or $(TARGETS_DB_$(1)),$(BUILD)/$(1)/10_final.odb)
+targets_database = $(or $(TARGETS_DB_$(1)),$(call level_dir,$(1))/10_final.odb)
 
 # Check one level, and keep the status of the worst
 # The top adds the partitions' figures, which the partitions' runs write ahead of it.
@@ -52,13 +52,13 @@ targets-selftest:
 	@echo "selftest: the targets fail on impossible limits and on a missing database, as they must"
 
 # Hold budget of the top's input registers at FF, by bit, and the top's hold cells by endpoint
-HOLD_TABLE_DIR ?= $(BUILD)/glu/hold_table
+HOLD_TABLE_DIR ?= $(call level_dir,glu)/hold_table
 
 .PHONY: hold-table
 hold-table:
 	@mkdir -p $(HOLD_TABLE_DIR)
 	@HOLD_TABLE_DIR=$(HOLD_TABLE_DIR) HOLD_TABLE_LIBS="$(CORNER_LIBS_ff) $(MACRO_LIBS_glu_ff) $(SRAM_LIB)" \
-	  HOLD_TABLE_DATABASE=$(BUILD)/glu/10_final.odb HOLD_TABLE_SPEF=$(BUILD)/glu/final/glu.spef \
+	  HOLD_TABLE_DATABASE=$(call level_dir,glu)/10_final.odb HOLD_TABLE_SPEF=$(call level_dir,glu)/final/glu.spef \
 	  HOLD_TABLE_SDC=$(SDC_FUNC_glu) $(call pnr_run,scripts/hold_table.tcl,$(HOLD_TABLE_DIR)/hold_table.log) \
 	  || { tail -20 $(HOLD_TABLE_DIR)/hold_table.log; exit 1; }
 	@sed -n '/^Mean arrival/,$$p' $(HOLD_TABLE_DIR)/hold_table.log

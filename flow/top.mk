@@ -2,19 +2,19 @@
 
 .PHONY: htree-glu cts-glu route-glu final-glu
 
-htree-glu: $(BUILD)/glu/7_htree.odb
-cts-glu: $(BUILD)/glu/8_cts.odb
-route-glu: $(BUILD)/glu/9_route.odb
-final-glu: $(BUILD)/glu/final/glu.gds
+htree-glu: $(call level_dir,glu)/7_htree.odb
+cts-glu: $(call level_dir,glu)/8_cts.odb
+route-glu: $(call level_dir,glu)/9_route.odb
+final-glu: $(call level_dir,glu)/final/glu.gds
 
 # Partition views of the top
 # The top is timed at each corner with the partitions' views of that corner. Placed abstracts
 # have the slow corner alone, so a top built on them runs with TOP_CORNERS = ss.
-VIEWS_loader ?= $(BUILD)/loader/views
-VIEWS_smem   ?= $(BUILD)/smem/views
+VIEWS_loader ?= $(call level_dir,loader)/views
+VIEWS_smem   ?= $(call level_dir,smem)/views
 TOP_CORNERS  ?= ss ff
 $(foreach corner,ss tt ff,$(eval MACRO_LIBS_glu_$(corner) = $$(VIEWS_loader)/glu_loader_$(corner).lib $$(VIEWS_smem)/glu_smem_$(corner).lib))
-PARTITION_GDS     = $(BUILD)/loader/final/loader.gds $(BUILD)/smem/final/smem.gds
+PARTITION_GDS     = $(call level_dir,loader)/final/loader.gds $(call level_dir,smem)/final/smem.gds
 
 top_libs = $(foreach corner,$(TOP_CORNERS),$(MACRO_LIBS_glu_$(corner)))
 
@@ -35,29 +35,29 @@ top_settings = $(call stage_settings,glu) $(TOP_CORNERS) $(VIEWS_loader) $(VIEWS
 # has them timed with their views alone.
 # $(call top_stage,SCRIPT,NAME[,real])
 define top_stage
-	@mkdir -p $(BUILD)/glu/logs
+	@mkdir -p $(call level_dir,glu)/logs
 	@echo "flow: glu $(2)"
 	@start=$$(date +%s); \
 	$(call level_env,glu) $(call corner_env,glu,$(TOP_CORNERS)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_glu)" \
 	  HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" \
 	  TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN_glu) ROUTED_STAGE=9_trim \
-	  $(if $(3),,PARTITION_BUDGETS="$(PARTITION_BUDGETS_glu)") $(call pnr_run,$(FLOW_DIR)/$(1),$(BUILD)/glu/logs/$(2).log) \
-	  || { tail -20 $(BUILD)/glu/logs/$(2).log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/glu/logs/$(2).time
+	  $(if $(3),,PARTITION_BUDGETS="$(PARTITION_BUDGETS_glu)") $(call pnr_run,$(FLOW_DIR)/$(1),$(call level_dir,glu)/logs/$(2).log) \
+	  || { tail -20 $(call level_dir,glu)/logs/$(2).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(call level_dir,glu)/logs/$(2).time
 endef
 
 # Clock H-tree from its script
-$(BUILD)/glu/7_htree.stamp: $(BUILD)/glu/6_place.odb $(top_libs) FORCE
+$(call level_dir,glu)/7_htree.stamp: $(call level_dir,glu)/6_place.odb $(top_libs) FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/htree.tcl $(top_files),$(top_settings))
 
-$(BUILD)/glu/7_htree.odb: $(BUILD)/glu/7_htree.stamp
+$(call level_dir,glu)/7_htree.odb: $(call level_dir,glu)/7_htree.stamp
 	$(call top_stage,htree.tcl,7_htree)
 
 # Local trees on the taps, balanced to the partitions, and repair after them
-$(BUILD)/glu/8_cts.stamp: $(BUILD)/glu/7_htree.odb FORCE
+$(call level_dir,glu)/8_cts.stamp: $(call level_dir,glu)/7_htree.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/top_cts.tcl $(top_files),$(top_settings))
 
-$(BUILD)/glu/8_cts.odb: $(BUILD)/glu/8_cts.stamp
+$(call level_dir,glu)/8_cts.odb: $(call level_dir,glu)/8_cts.stamp
 	$(call top_stage,top_cts.tcl,8_cts)
 
 # Global and detailed routing, the H-tree first
@@ -65,42 +65,42 @@ $(BUILD)/glu/8_cts.odb: $(BUILD)/glu/8_cts.stamp
 # index and tile ports, and overflowed at 0.2 to 0.3 (10,501 gcell edges, against none at 0).
 LAYER_ADJUST_glu ?= M2:0 M3:0 M4:0 M5:0 M6:0 M7:0
 
-$(BUILD)/glu/9_route.stamp: $(BUILD)/glu/8_cts.odb FORCE
+$(call level_dir,glu)/9_route.stamp: $(call level_dir,glu)/8_cts.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/top_route.tcl $(top_files),$(top_settings))
 
-$(BUILD)/glu/9_route.odb: $(BUILD)/glu/9_route.stamp
+$(call level_dir,glu)/9_route.odb: $(call level_dir,glu)/9_route.stamp
 	$(call top_stage,top_route.tcl,9_route)
 
 # Hold cells trimmed on the extracted routes
-$(BUILD)/glu/9_trim.stamp: $(BUILD)/glu/9_route.odb FORCE
+$(call level_dir,glu)/9_trim.stamp: $(call level_dir,glu)/9_route.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/hold_trim.tcl $(top_files),$(top_settings))
 
-$(BUILD)/glu/9_trim.odb: $(BUILD)/glu/9_trim.stamp
+$(call level_dir,glu)/9_trim.odb: $(call level_dir,glu)/9_trim.stamp
 	$(call top_stage,hold_trim.tcl,9_trim)
 
 # Fill, final database, DEF, netlist and parasitics
-$(BUILD)/glu/10_final.stamp: $(BUILD)/glu/9_trim.odb FORCE
+$(call level_dir,glu)/10_final.stamp: $(call level_dir,glu)/9_trim.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/finish.tcl $(top_files),$(top_settings))
 
-$(BUILD)/glu/10_final.odb $(BUILD)/glu/final/glu.def $(BUILD)/glu/final/glu.v $(BUILD)/glu/final/glu.spef &: $(BUILD)/glu/10_final.stamp
+$(call level_dir,glu)/10_final.odb $(call level_dir,glu)/final/glu.def $(call level_dir,glu)/final/glu.v $(call level_dir,glu)/final/glu.spef &: $(call level_dir,glu)/10_final.stamp
 	$(call top_stage,finish.tcl,10_final,real)
 
 # Stream with the cells' and the partitions' layouts
-$(BUILD)/glu/final/glu.gds: $(BUILD)/glu/final/glu.def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
+$(call level_dir,glu)/final/glu.gds: $(call level_dir,glu)/final/glu.def $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
 	@echo "flow: glu stream"
-	@$(call gds_merge,$<,$@.tmp,glu,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_glu),$(CELL_GDS) $(PARTITION_GDS),$(LAYER_TECH),$(BUILD)/glu/logs/stream.log) \
-	  || { tail -20 $(BUILD)/glu/logs/stream.log; exit 1; }
+	@$(call gds_merge,$<,$@.tmp,glu,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_glu),$(CELL_GDS) $(PARTITION_GDS),$(LAYER_TECH),$(call level_dir,glu)/logs/stream.log) \
+	  || { tail -20 $(call level_dir,glu)/logs/stream.log; exit 1; }
 	@mv $@.tmp $@
 
 # Flat timing and clock targets across both levels
 # Each session reads one corner's Liberty, every level's final netlist and its extracted
 # parasitics, a partition's for each of its instances.
-FLAT_DIR        ?= $(BUILD)/glu/flat
+FLAT_DIR        ?= $(call level_dir,glu)/flat
 FLAT_MODES      ?= func shift
 FLAT_CORNERS    ?= ss ff
 SDC_shift_glu   ?= constraints/glu_shift.sdc
-PARTITION_NETLISTS = $(BUILD)/loader/final/loader.v $(BUILD)/smem/final/smem.v
-PARTITION_SPEFS    = glu_loader:$(BUILD)/loader/final/loader.spef glu_smem:$(BUILD)/smem/final/smem.spef
+PARTITION_NETLISTS = $(call level_dir,loader)/final/loader.v $(call level_dir,smem)/final/smem.v
+PARTITION_SPEFS    = glu_loader:$(call level_dir,loader)/final/loader.spef glu_smem:$(call level_dir,smem)/final/smem.spef
 FLAT_SETUP_SLACK_PS ?= 0
 FLAT_HOLD_SLACK_PS  ?= 0
 
@@ -109,8 +109,8 @@ CLOCK_TAP_SPREAD_PS ?= 20
 CLOCK_INSERTION_PS  ?= 595
 CLOCK_SKEW_PS       ?= 100
 
-flat_env = FLAT_LIBS="$(CORNER_LIBS_$(1)) $(SRAM_LIB)" FLAT_NETLISTS="$(PARTITION_NETLISTS) $(BUILD)/glu/final/glu.v" \
-	FLAT_TOP=glu FLAT_TOP_SPEF=$(BUILD)/glu/final/glu.spef FLAT_PARTS="$(PARTITION_SPEFS)"
+flat_env = FLAT_LIBS="$(CORNER_LIBS_$(1)) $(SRAM_LIB)" FLAT_NETLISTS="$(PARTITION_NETLISTS) $(call level_dir,glu)/final/glu.v" \
+	FLAT_TOP=glu FLAT_TOP_SPEF=$(call level_dir,glu)/final/glu.spef FLAT_PARTS="$(PARTITION_SPEFS)"
 
 .PHONY: flat-timing flat-timing-selftest clock-targets clock-targets-selftest
 

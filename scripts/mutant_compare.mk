@@ -1,6 +1,6 @@
 # Side-by-side runs of the surviving mutants
 
-MUTANT_DIR       ?= $(BUILD)/mutants
+MUTANT_DIR       ?= $(BUILD)/mutants$(grade_suffix)
 MUTANT_PATCHES   := tests/cases/mutants
 MUTANTS_ARGUED   ?= glu_7 glu_91 loader_96 loader_93 smem_15
 MUTANT_CAUGHT    := glu_11

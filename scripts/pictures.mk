@@ -1,7 +1,7 @@
 # Pictures of the final layouts for the documents
 
 PICTURE_DIR    ?= doc
-PICTURE_WORK   ?= $(BUILD)/pictures
+PICTURE_WORK   ?= $(BUILD)/pictures$(grade_suffix)
 PICTURE_WIDTH  ?= 1000
 PICTURE_HEIGHT ?= 1100
 PICTURE_LEFS    = $(CELL_LEFS) $(SRAM_LEF) $(MACRO_LEFS_glu)
@@ -14,9 +14,9 @@ PICTURES := $(PICTURE_DIR)/floorplan_glu.png $(PICTURE_DIR)/placement_loader.png
 pictures: $(PICTURES)
 
 # Top floorplan, with the SRAMs from SMEM's own layout
-$(PICTURE_DIR)/floorplan_glu.png: $(BUILD)/glu/final/glu.def $(BUILD)/smem/final/smem.def $(MACRO_LEFS_glu) scripts/layout_picture.py
+$(PICTURE_DIR)/floorplan_glu.png: $(call level_dir,glu)/final/glu.def $(call level_dir,smem)/final/smem.def $(MACRO_LEFS_glu) scripts/layout_picture.py
 	@mkdir -p $(@D)
-	$(call picture_run,floorplan $< $@ --lef $(PICTURE_LEFS) --inner glu_smem=$(BUILD)/smem/final/smem.def)
+	$(call picture_run,floorplan $< $@ --lef $(PICTURE_LEFS) --inner glu_smem=$(call level_dir,smem)/final/smem.def)
 
 # Clock layers of each level's global route
 # The partitions route their clock nets on the tree's layers. The top's routing stage sets no
@@ -27,7 +27,7 @@ ROUTE_CLOCK_LAYERS_glu    :=
 
 # Placement of each partition by unit
 define placement_rule
-$(PICTURE_DIR)/placement_$(1).png: $(BUILD)/$(1)/final/$(1).def scripts/layout_picture.py
+$(PICTURE_DIR)/placement_$(1).png: $(call level_dir,$(1))/final/$(1).def scripts/layout_picture.py
 	@mkdir -p $$(@D)
 	$$(call picture_run,placement $(1) $$< $$@ --lef $$(PICTURE_LEFS))
 endef
@@ -38,7 +38,7 @@ $(foreach level,loader smem,$(eval $(call placement_rule,$(level))))
 # top, the supply straps cut back at the partitions' pins, which the stages before routing lack.
 # Its detailed wires are dropped before the route.
 define congestion_rules
-$(PICTURE_WORK)/$(1).congestion: $(BUILD)/$(1)/10_final.odb scripts/congestion.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/util.tcl
+$(PICTURE_WORK)/$(1).congestion: $(call level_dir,$(1))/10_final.odb scripts/congestion.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/util.tcl
 	@mkdir -p $(PICTURE_WORK)
 	@echo "pictures: $(1) global route"
 	@$(call level_env,$(1)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_$(1))" ROUTE_CLOCK_LAYERS="$(ROUTE_CLOCK_LAYERS_$(1))" \
@@ -46,8 +46,8 @@ $(PICTURE_WORK)/$(1).congestion: $(BUILD)/$(1)/10_final.odb scripts/congestion.t
 	  || { tail -20 $(PICTURE_WORK)/$(1)_congestion.log; exit 1; }
 	@mv $$@.tmp $$@
 
-$(PICTURE_DIR)/congestion_$(1).png: $(PICTURE_WORK)/$(1).congestion $(BUILD)/$(1)/final/$(1).def scripts/layout_picture.py
+$(PICTURE_DIR)/congestion_$(1).png: $(PICTURE_WORK)/$(1).congestion $(call level_dir,$(1))/final/$(1).def scripts/layout_picture.py
 	@mkdir -p $$(@D)
-	$$(call picture_run,congestion $$< $$@ --def $(BUILD)/$(1)/final/$(1).def --lef $$(PICTURE_LEFS))
+	$$(call picture_run,congestion $$< $$@ --def $(call level_dir,$(1))/final/$(1).def --lef $$(PICTURE_LEFS))
 endef
 $(foreach level,$(LEVELS),$(eval $(call congestion_rules,$(level))))

@@ -1,6 +1,6 @@
 # Partition port budgets on the flat design, at every LOADER placement
 
-BUDGETS_DIR    ?= $(BUILD)/budgets
+BUDGETS_DIR    ?= $(BUILD)/budgets$(grade_suffix)
 BUDGET_RUNS    ?= func_ss func_ff shift_ss shift_ff
 BUDGET_CLOCK   ?= core_clk
 
@@ -15,9 +15,9 @@ budget_path_ss := max
 budget_path_ff := min
 
 # Layouts whose pins and wires give the bands' offsets, read in the first run alone
-BUDGET_GEOMETRY ?= $(BUILD)/glu/final/glu.def glu_loader:$(BUILD)/loader/final/loader.def glu_smem:$(BUILD)/smem/final/smem.def
+BUDGET_GEOMETRY ?= $(call level_dir,glu)/final/glu.def glu_loader:$(call level_dir,loader)/final/loader.def glu_smem:$(call level_dir,smem)/final/smem.def
 
-BUDGET_TOP_NETLIST ?= $(BUILD)/glu/final/glu.v
+BUDGET_TOP_NETLIST ?= $(call level_dir,glu)/final/glu.v
 budget_stamp = commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), layouts of \
 	$$(date -r $(BUDGET_TOP_NETLIST) '+%Y-%m-%d %H:%M' 2>/dev/null || echo unknown)
 

@@ -1,15 +1,15 @@
 # Scan shift simulation of the final netlists
 
-SCAN_DIR    ?= $(BUILD)/scan
+SCAN_DIR    ?= $(BUILD)/scan$(grade_suffix)
 SCAN_LEVELS ?= loader smem glu
 
 # Final netlist and chain report of each level
-SCAN_NETLIST_loader ?= $(BUILD)/loader/final/loader.v
-SCAN_NETLIST_smem   ?= $(BUILD)/smem/final/smem.v
-SCAN_NETLIST_glu    ?= $(BUILD)/glu/final/glu.v
-SCAN_REPORT_loader  ?= $(BUILD)/loader/reports/scan_chains.rpt
-SCAN_REPORT_smem    ?= $(BUILD)/smem/reports/scan_chains.rpt
-SCAN_REPORT_glu     ?= $(BUILD)/glu/reports/scan_chains.rpt
+SCAN_NETLIST_loader ?= $(call level_dir,loader)/final/loader.v
+SCAN_NETLIST_smem   ?= $(call level_dir,smem)/final/smem.v
+SCAN_NETLIST_glu    ?= $(call level_dir,glu)/final/glu.v
+SCAN_REPORT_loader  ?= $(call level_dir,loader)/reports/scan_chains.rpt
+SCAN_REPORT_smem    ?= $(call level_dir,smem)/reports/scan_chains.rpt
+SCAN_REPORT_glu     ?= $(call level_dir,glu)/reports/scan_chains.rpt
 
 # Netlists, reports by module, macro models and testbench defines of each level
 # The top's run reads the partitions' final netlists too, so its chains are traced and shifted
