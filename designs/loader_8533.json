@@ -1,0 +1,87 @@
+{
+  "top": "glu_loader",
+  "files": [
+    "build/glu_eco1/src/rtl/glu_pkg.sv",
+    "build/glu_eco1/src/rtl/glu_clock_gate.sv",
+    "build/glu_eco1/src/rtl/glu_loader_dedup.sv",
+    "build/glu_eco1/src/rtl/glu_loader_accept.sv",
+    "build/glu_eco1/src/rtl/glu_loader_request.sv",
+    "build/glu_eco1/src/rtl/glu_loader_buffer.sv",
+    "build/glu_eco1/src/rtl/glu_loader_output.sv",
+    "build/glu_eco1/src/rtl/glu_loader.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "tb/fakeram_256x128.sv"
+      ]
+    }
+  ],
+  "bench": {
+    "top": "glu_tb",
+    "files": [
+      "build/glu_eco1/src/rtl/glu_sync.sv",
+      "build/glu_eco1/src/rtl/glu_reset_sync.sv",
+      "build/glu_eco1/src/rtl/glu_sram_256x128.sv",
+      "build/glu_eco1/src/rtl/glu_smem_fill.sv",
+      "build/glu_eco1/src/rtl/glu_smem_queue.sv",
+      "build/glu_eco1/src/rtl/glu_smem_arbiter.sv",
+      "build/glu_eco1/src/rtl/glu_smem_bank.sv",
+      "build/glu_eco1/src/rtl/glu_smem_lane.sv",
+      "build/glu_eco1/src/rtl/glu_smem.sv",
+      "build/glu_eco1/src/rtl/glu_ahb_csr.sv",
+      "build/glu_eco1/src/rtl/glu_ctrl_cdc.sv",
+      "build/glu_eco1/src/rtl/glu_status_cdc.sv",
+      "build/glu_eco1/src/rtl/glu.sv",
+      "build/glu_eco1/src/tb/glu_ref_model.sv",
+      "build/glu_eco1/src/tb/glu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_loader0",
+    "plusargs": [
+      "+test=workload",
+      "+test=peak",
+      "+test=latency",
+      "+test=formats",
+      "+test=fills",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=enable",
+      "+test=csr",
+      "+test=order",
+      "+test=random_mix",
+      "+test=ahb_errors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/glu_eco1/src/tb/glu_ref_model.sv",
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
