@@ -28,6 +28,14 @@ equiv_run = EQUIV_TOP=$(1) EQUIV_NETLIST=$(2) EQUIV_DIR=$(3) EQUIV_CLOCKS="$(4)"
 	EQUIV_BOXES="$(EQUIV_BOXES)" EQUIV_BOX_FILES="$(EQUIV_BOX_FILES)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	bash tools/equiv.sh
 
+# Equivalence of two netlists of a level, register by register:
+# $(call equiv_netlists_run,TOP,GOLDEN,NETLIST,FOLDER,CLOCKS,BOX_LIBS,HOLD,REMOVE[,POINTS])
+# BOX_LIBS give the black boxes' pins, HOLD and REMOVE are as above, and after a difference
+# POINTS gets the points that differ. Exits as equiv_run.
+equiv_netlists_run = EQUIV_TOP=$(1) EQUIV_GOLDEN=$(2) EQUIV_NETLIST=$(3) EQUIV_DIR=$(4) EQUIV_CLOCKS="$(5)" \
+	EQUIV_LIBS="$(LAYOUT_LIBS)" EQUIV_BOX_LIBS="$(6)" EQUIV_HOLD="$(7)" EQUIV_REMOVE="$(8)" EQUIV_POINTS=$(9) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) bash tools/equiv.sh
+
 # Versions, for the run records
 tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
 
