@@ -8,7 +8,6 @@ that the ECO stage sources.
 """
 
 import argparse
-import fnmatch
 import gzip
 import random
 import hashlib
@@ -372,59 +371,23 @@ def endpoints(netlist):
     return result
 
 
-# Compare every endpoint of the new netlist with the patched layout's over the same vectors
-def verify(args, directions, functions):
-    new = Netlist(args.new, directions)
-    layout = Netlist(args.layout, directions)
-    new_cones = Cones(new, functions)
-    layout_cones = Cones(layout, functions)
-    new_ends = {key: net for key, net in endpoints(new).items()
-                if not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.ignore)}
-    layout_ends = endpoints(layout)
-    missing = sorted(key for key in new_ends if key not in layout_ends)
-    differ = sorted(key for key in new_ends if key in layout_ends
-                    and new_cones.signature(new_ends[key]) != layout_cones.signature(layout_ends[key]))
-    with open(args.report, "w") as handle:
-        handle.write(f"ignored {' '.join(args.ignore)}\n")
-        handle.write(f"endpoints {len(new_ends)}\nmissing {len(missing)}\ndiffer {len(differ)}\n")
-        for key in missing:
-            handle.write(f"  missing {key}\n")
-        for key in differ:
-            handle.write(f"  differs {key}\n")
-    print(f"verify: {len(new_ends)} endpoints of {args.new}, {len(missing)} missing and {len(differ)} differing in {args.layout}")
-    for key in (missing + differ)[:20]:
-        print(f"verify: {key}")
-    if missing or differ:
-        sys.exit(1)
-    print("verify: PASS")
-
-
 def tcl_quote(text):
     return "{" + text + "}"
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--verify", action="store_true",
-                        help="compare the layout's endpoints with the new netlist's, and write nothing else")
-    parser.add_argument("--ignore", nargs="*", default=[],
-                        help="endpoints that the layout adds or rewires, as shell patterns (scan outputs)")
-    parser.add_argument("--old", help="synthesized netlist of 1.0")
+    parser.add_argument("--old", required=True, help="synthesized netlist of 1.0")
     parser.add_argument("--new", required=True, help="synthesized netlist of 1.1")
     parser.add_argument("--layout", required=True, help="netlist of the routed 1.0 database")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--out", help="Tcl patch to write")
+    parser.add_argument("--out", required=True, help="Tcl patch to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
     functions = read_liberty_functions(args.liberty)
-    if args.verify:
-        verify(args, directions, functions)
-        return
-    if not args.old or not args.out:
-        sys.exit("patch: --old and --out are needed to write a patch")
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
     layout = Netlist(args.layout, directions)

@@ -44,6 +44,22 @@ $(ECO_DIR)/patch/patch.tcl: eco/cone_patch.py $(BUILD)/glu/synth/glu.v $(ECO_DIR
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --out $@.tmp --report $(ECO_DIR)/patch/patch.rpt
 	@mv $@.tmp $@
 
+# Changed endpoints of the patch against the points that the equivalence tool finds between the
+# synthesized netlists of 1.0 and 1.1, since random vectors can miss a rare difference
+# Nothing is held and no port is left out, so that every endpoint of the patch generator is compared.
+ECO_EQUIV_CLOCKS := clk hclk
+ECO_POINTS_DIR   := $(ECO_DIR)/equiv_points
+eco_points = $(call equiv_netlists_run,glu,$(BUILD)/glu/synth/glu.v,$(1),$(2),$(ECO_EQUIV_CLOCKS),$(MACRO_LIBS_glu),,,$(2)/points.txt)
+$(ECO_DIR)/patch/points.rpt: $(ECO_DIR)/patch/patch.tcl eco/patch_points.py tools/equiv.sh tools/equiv_points.py \
+	  $(BUILD)/glu/synth/glu.v $(ECO_DIR)/synth/glu.v $(MACRO_LIBS_glu)
+	@rm -f $@
+	@echo "eco: points that differ between the synthesized netlists of 1.0 and 1.1"
+	@status=0; \
+	$(call eco_points,$(ECO_DIR)/synth/glu.v,$(ECO_POINTS_DIR)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco: expected the two netlists to differ, got exit $$status"; exit 1; fi
+	$(PYTHON) eco/patch_points.py --patch $(ECO_DIR)/patch/patch.rpt --points $(ECO_POINTS_DIR)/points.txt --report $@.tmp
+	@mv $@.tmp $@
+
 # Stages of the ECO, each from the database of the one before
 # The scan chain of the fabric clock ends on the new registers, which take the clock leaf of
 # the nearest fabric register and the scan enable of the slave's registers.
@@ -66,7 +82,7 @@ define eco_stage
 	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/$(2).time
 endef
 
-$(ECO_DIR)/eco_1_patch.stamp: $(ECO_START) $(ECO_DIR)/patch/patch.tcl FORCE
+$(ECO_DIR)/eco_1_patch.stamp: $(ECO_START) $(ECO_DIR)/patch/patch.tcl $(ECO_DIR)/patch/points.rpt FORCE
 	$(call write_stamp,$(ECO_START) eco/glu_eco1_patch.tcl $(eco_files) $(BUILD)/glu/reports/scan_chains.rpt,$(top_settings) $(ECO_CLOCK_LEAVES) $(ECO_CHAIN_CLOCK) $(ECO_SCAN_ENABLE_FROM))
 
 $(ECO_DIR)/eco_1_patch.odb: $(ECO_DIR)/eco_1_patch.stamp
@@ -95,20 +111,57 @@ $(ECO_DIR)/10_final.stamp: $(ECO_DIR)/eco_3_hold.odb FORCE
 $(ECO_DIR)/10_final.odb $(ECO_DIR)/final/glu.def $(ECO_DIR)/final/glu.v $(ECO_DIR)/final/glu.spef &: $(ECO_DIR)/10_final.stamp
 	$(call eco_stage,$(FLOW_DIR)/finish.tcl,10_final,real,ROUTED_STAGE=eco_3_hold)
 
-# Every register input and output of the final netlist against the synthesized 1.1 netlist over
-# random vectors, a quick stand-in for the sign-off's proof that fails the flow at once
-# The scan outputs are left out: the RTL ties them low and the layout drives them from the chains.
-$(ECO_DIR)/patch/verify.rpt: eco/cone_patch.py $(ECO_DIR)/synth/glu.v $(ECO_DIR)/final/glu.v
-	python3 eco/cone_patch.py --verify --new $(ECO_DIR)/synth/glu.v --layout $(ECO_DIR)/final/glu.v \
-	  --ignore 'PORT/scan_out*' --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --report $@.tmp
+# Proof that the final netlist equals the synthesized 1.1 netlist, before the stream
+# A wrong patch stops the flow here, and so do a time-out and an undecided point, since only a
+# proof passes. Scan enable is held at 0 and the scan outputs are left out, because the RTL ties
+# them low and the layout drives them from the chains. The partitions are compared at their pins.
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+eco_proof = $(call equiv_netlists_run,glu,$(ECO_DIR)/synth/glu.v,$(1),$(2),$(ECO_EQUIV_CLOCKS),$(MACRO_LIBS_glu),scan_en=0,scan_out)
+$(ECO_EQUIV_DIR)/equiv.rpt: $(ECO_DIR)/synth/glu.v $(ECO_DIR)/final/glu.v tools/equiv.sh $(MACRO_LIBS_glu)
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(call eco_proof,$(ECO_DIR)/final/glu.v,$(ECO_EQUIV_DIR)) > $@.tmp || { cat $@.tmp; echo "eco: no proof that the final netlist equals the synthesized 1.1 netlist"; exit 1; }
+	@cat $@.tmp
 	@mv $@.tmp $@
 
 # Stream with the cells' and the partitions' layouts
-$(ECO_DIR)/final/glu.gds: $(ECO_DIR)/final/glu.def $(ECO_DIR)/patch/verify.rpt $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
+$(ECO_DIR)/final/glu.gds: $(ECO_DIR)/final/glu.def $(ECO_EQUIV_DIR)/equiv.rpt $(FLOW_DIR)/stream.py $(LAYER_TECH) $(CELL_GDS) $(PARTITION_GDS)
 	@echo "flow: $(ECO_NAME) stream"
 	@$(call gds_merge,$<,$@.tmp,glu,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_glu),$(CELL_GDS) $(PARTITION_GDS),$(LAYER_TECH),$(ECO_DIR)/logs/stream.log) \
 	  || { tail -20 $(ECO_DIR)/logs/stream.log; exit 1; }
 	@mv $@.tmp $@
+
+# Show that the proof fails on a copy of the final netlist with one AND gate of the patch made an OR
+ECO_SELFTEST_DIR := $(ECO_DIR)/selftest
+.PHONY: eco-equiv-selftest eco-points-selftest
+eco-equiv-selftest: $(ECO_DIR)/final/glu.v $(ECO_DIR)/synth/glu.v
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	sed -E '0,/^( *)AND2x2_ASAP7_75t_R eco_/s//\1OR2x2_ASAP7_75t_R eco_/' $< > $(ECO_SELFTEST_DIR)/final_gate_changed.v
+	@if cmp -s $< $(ECO_SELFTEST_DIR)/final_gate_changed.v; then echo "selftest: no AND gate of the patch to change"; exit 1; fi
+	@status=0; \
+	$(call eco_proof,$(ECO_SELFTEST_DIR)/final_gate_changed.v,$(ECO_SELFTEST_DIR)/equiv) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "selftest: expected a difference, got exit $$status"; exit 1; fi; \
+	echo "selftest: the proof fails on the changed gate of the patch, as it must"
+
+# Show that the points check fails on a copy of the synthesized 1.1 netlist with one AND gate
+# outside the patch's cells made an OR, a change that the patch does not carry
+eco-points-selftest: $(ECO_DIR)/patch/points.rpt
+	@mkdir -p $(ECO_SELFTEST_DIR)/points
+	@awk 'FNR == NR { if (/^cells added/) inside = 1; else if (/^[a-z]/) inside = 0; else if (inside) patch[$$1] = 1; next } \
+	  !done && $$1 == "AND2x2_ASAP7_75t_R" && !($$2 in patch) { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1; \
+	  print "selftest: " $$2 " made an OR gate" > "/dev/stderr" } { print }' \
+	  $(ECO_DIR)/patch/patch.rpt $(ECO_DIR)/synth/glu.v > $(ECO_SELFTEST_DIR)/synth_gate_changed.v
+	@if cmp -s $(ECO_DIR)/synth/glu.v $(ECO_SELFTEST_DIR)/synth_gate_changed.v; then echo "selftest: no AND gate to change"; exit 1; fi
+	@status=0; \
+	$(call eco_points,$(ECO_SELFTEST_DIR)/synth_gate_changed.v,$(ECO_SELFTEST_DIR)/points) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "selftest: expected the netlists to differ, got exit $$status"; exit 1; fi
+	@if $(PYTHON) eco/patch_points.py --patch $(ECO_DIR)/patch/patch.rpt --points $(ECO_SELFTEST_DIR)/points/points.txt \
+	    --report $(ECO_SELFTEST_DIR)/points.rpt; then \
+	  echo "selftest: the points check passed a change that the patch does not carry"; exit 1; \
+	fi
+	@grep -q '^FAIL .* differ but are not in the patch' $(ECO_SELFTEST_DIR)/points.rpt \
+	  || { echo "selftest: the points check failed, but not on a point outside the patch"; exit 1; }
+	@echo "selftest: the points check fails on the changed gate, as it must"
 
 # Views of 1.1, one session a corner
 ECO_VIEWS := $(ECO_DIR)/views/glu.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/glu_$(corner).lib)

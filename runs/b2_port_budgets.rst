@@ -134,3 +134,6 @@ Weaknesses
   budget-timed slack there reads up to -113 ps; sign-off holds both pins by case analysis in
   that mode, and the shift mode's budgets pass by 68.6 ps or more.
 - The top's own hold cells are 7.70% of its cell area, near the 8% target.
+- The thinnest setup margin, 23.4 ps at ``u_loader2/idx_ready``, holds 21.7 ps of clock
+  reconvergence credit against the register that the top's constraints take for the mean clock
+  arrival. It moves when another register is taken, as on the layout of release 1.1 (run B3).

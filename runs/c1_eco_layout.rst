@@ -35,7 +35,8 @@ registers are new:
 
 Their cones in the 1.1 netlist are 45 cells. In the layout, 15 cells of 1.0 fed only the
 replaced cones (9 gates, the tie cell of ``ahb_resp``, one delay cell and four repair buffers)
-and were removed.
+and were removed. Run C3 confirmed the list with the equivalence tool, and the flow now checks
+it before the patch stage.
 
 Stages
 ------
@@ -58,8 +59,9 @@ Stages
 #. ``10_final``: fill, DEF, netlists and parasitics, with the finishing script of 1.0; then the
    stream and the views at SS, TT and FF.
 
-A comparison of the final netlist with the synthesized 1.1 netlist over the same random vectors
-runs before the stream (``build/glu_eco1/patch/verify.rpt``), with the scan outputs left out.
+In this run a comparison of the final netlist with the synthesized 1.1 netlist over the same
+random vectors ran before the stream, with the scan outputs left out. Since run C3 the stream
+waits for a proof by the equivalence tool instead (``build/glu_eco1/equiv/equiv.rpt``).
 
 What failed first
 -----------------
@@ -76,8 +78,8 @@ new registers broke CTRL. Sign-off found it:
    ERROR power   the workload test=workload fails on the final netlist: BENCH FAIL
 
 The chain is now cut at the first net on the way back that feeds other logic (``net7001``, at
-``output1943``). The random comparison, added then, reports the four CTRL registers on the
-faulty netlist and passes on the new one.
+``output1943``). The random comparison, added then, reported the four CTRL registers on the
+faulty netlist and passed on the new one.
 
 Results
 -------

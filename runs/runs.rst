@@ -444,3 +444,26 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - as R6 and C1
+   * - C3 (:doc:`c3_eco_proofs`)
+     - working tree of 2e9e6f1
+     - glu_eco1
+     - ECO rebuilt with a proof of the final netlist before the stream and the tool's points
+       against the patch's endpoints (5 points and 2 new registers, equal); DEF, netlists and
+       views byte for byte C1's
+     - as C1
+     - 0
+     - as C1
+     - 0
+     - n/a
+     - as C1
+   * - B3 (:doc:`b3_port_budget_reference`)
+     - b792572 (1.0), C3 (1.1)
+     - loader, smem, glu, glu_eco1
+     - port budgets traced on both tops: u_loader2/idx_ready 23.4 ps (1.0) and 47.0 ps (1.1)
+       from a change of the top's budget reference register, not of the path
+     - as R6 and C1
+     - 0
+     - as R6 and C1
+     - 0
+     - n/a
+     - as R6 and C1

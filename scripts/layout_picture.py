@@ -10,6 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+WIRING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -77,10 +78,14 @@ class Design:
         self.connections = {}
         self.clock_nets = set()
         self.routes = {}
+        self.wiring = {}
         for name, first, rest in self.statements(text, "NETS") if nets else []:
             body = first + " " + rest
             head = body.split(" + ", 1)[0]
             self.connections[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            wired = WIRING.search(body)
+            if wired:
+                self.wiring[name] = " ".join(body[wired.start():].split())
             if "USE CLOCK" in body:
                 self.clock_nets.add(name)
             if route_filter and route_filter(name, self.connections[name]) and "ROUTED" in body:
@@ -804,7 +809,13 @@ def eco(arguments):
     logic = lambda design: {name for name, (master, *_rest) in design.components.items() if not PHYSICAL_CELLS.match(master)}
     added = sorted(logic(after) - logic(before))
     removed = sorted(logic(before) - logic(after))
-    rerouted = sorted(name for name in after.routes if before.routes.get(name) != after.routes[name])
+
+    # Changed nets: new or gone, or with other wiring, vias and patches included
+    nets = set(before.connections) | set(after.connections)
+    changed = sorted(name for name in nets if before.wiring.get(name) != after.wiring.get(name)
+                     or (name in before.connections) != (name in after.connections))
+    rerouted = [name for name in changed if name in after.wiring]
+    unwired = [name for name in changed if name not in after.wiring]
 
     # Frame the new and removed cells with a margin
     boxes = [after.box(name, sizes) for name in added] + [before.box(name, sizes) for name in removed]
@@ -821,6 +832,7 @@ def eco(arguments):
     new = canvas.style(0xd0103a, 0x800010, 0, 1, order=4)
     gone = canvas.style(0x1f5fbf, 0x1f5fbf, 1, 2, order=5)
     wire = canvas.style(0xe07b00, 0xe07b00, 0, 1, order=3)
+    old_wire = canvas.style(0x1f5fbf, 0x1f5fbf, 0, 1, order=2)
     port = canvas.style(0x7b3fb5, order=6)
     canvas.box(frame.swatch_frame, *area)
     for name, (master, *_rest) in after.components.items():
@@ -833,12 +845,13 @@ def eco(arguments):
     for name in removed:
         canvas.box(gone, *before.box(name, sizes))
     half = 0.02
-    for name in rerouted:
-        for _layer, x1, y1, x2, y2 in after.routes[name]:
-            low_x, low_y = max(min(x1, x2), area[0]), max(min(y1, y2), area[1])
-            high_x, high_y = min(max(x1, x2), area[2]), min(max(y1, y2), area[3])
-            if low_x <= high_x and low_y <= high_y:
-                canvas.box(wire, low_x - half, low_y - half, high_x + half, high_y + half)
+    for layer, design, names in ((wire, after, rerouted), (old_wire, before, unwired)):
+        for name in names:
+            for _layer, x1, y1, x2, y2 in design.routes.get(name, []):
+                low_x, low_y = max(min(x1, x2), area[0]), max(min(y1, y2), area[1])
+                high_x, high_y = min(max(x1, x2), area[2]), min(max(y1, y2), area[3])
+                if low_x <= high_x and low_y <= high_y:
+                    canvas.box(layer, low_x - half, low_y - half, high_x + half, high_y + half)
     for name, (x, y) in after.ports.items():
         if inside((x, y, x, y)):
             canvas.marker(port, x, y, 0.6, "diamond")
@@ -851,6 +864,7 @@ def eco(arguments):
     frame.gap()
     frame.heading("Wires and pins")
     frame.entry(wire, f"nets routed again ({len(rerouted)})", "line")
+    frame.entry(old_wire, f"wiring of 1.0 taken out ({len(unwired)})", "line")
     frame.entry(port, "ports", "diamond")
     canvas.save(arguments.output, frame.frame, frame.width)
 

@@ -31,7 +31,7 @@ on a clean clone of commit 33cebe1 rebuilt both releases and passed all 27 steps
 SIGNOFF PASS at loader, smem, glu and glu_eco1; 1.0's DEFs, netlists and views came out byte for
 byte as in R6 and R8, and 1.1's as in C1 (run R9). `signoff/pending` lists nothing.
 
-![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, and the nets routed again](doc/eco_glu_eco1.png)
+![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, the 227 nets routed again and the 15 whose wiring was taken out with their cells, 242 in all (run C3)](doc/eco_glu_eco1.png)
 
 ## Targets and results
 
