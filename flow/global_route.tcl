@@ -25,7 +25,13 @@ if {$antennas > 0} {
 }
 
 # Repair on the routed wires and legalize
+# The first route's congestion markers are dropped, because an incremental route that ends with
+# no overflow stores none and its report would repeat the first route's.
 file delete -force $reports/congestion_repaired.rpt
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
