@@ -4,6 +4,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR       := $(BUILD)/ci$(grade_suffix)
 CI_LEVELS    := glu loader smem glu_eco1
+CI_LEVELS_8533 := glu_8533 loader_8533 smem_8533
 
 # Placed and stitched SMEM from the flow, as DEF and netlist
 PLACED_DEF_smem     ?= $(call level_dir,smem)/6_place.def
@@ -28,16 +29,24 @@ EARLY_smem   ?= $(PLACED_DEF_smem)
 EARLY_VARS_glu := $(foreach part,loader smem,$(foreach corner,slow typical fast,-D $(part)_$(corner)=))
 EARLY_VARS_glu_eco1 := $(EARLY_VARS_glu)
 
+# The same of the 8533 grade, whose SMEM the grade's make places
+EARLY_glu_8533    ?= $(BUILD)/glu_8533/synth/glu.v
+EARLY_loader_8533 ?= $(BUILD)/loader_8533/synth/loader.v
+EARLY_smem_8533   ?= $(BUILD)/smem_8533/6_place.def
+EARLY_VARS_glu_8533 := $(EARLY_VARS_glu)
+
 # Steps of each phase run side by side; the second phase reads what the flow built in the first
-CI_PHASE_1 := $(foreach level,$(CI_LEVELS),function-$(level)) flow
-CI_PHASE_2 := equiv xcheck xcheck-glu_eco1 $(foreach level,$(CI_LEVELS),early-$(level)) floorplan-smem floorplan-selftest
+CI_PHASE_1 := $(foreach level,$(CI_LEVELS) $(CI_LEVELS_8533),function-$(level)) flow flow-8533 pending pending-selftest
+CI_PHASE_2 := equiv equiv-8533 xcheck xcheck-glu_eco1 $(foreach level,$(CI_LEVELS) $(CI_LEVELS_8533),early-$(level)) \
+	floorplan-smem floorplan-smem-8533 floorplan-selftest
 CI_STEPS   := $(CI_PHASE_1) $(CI_PHASE_2)
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 # Run every step, also after a failure, and count them
-# The patched copy of 1.1's sources is made first, since steps of both phases read it.
-ci: eco-sources
+# The patched copy of 1.1's sources and the outline are made first, since steps of both phases
+# and both grades read them.
+ci: eco-sources $(OUTLINE)
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/summary; passed=0; failed=0; \
 	for phase in "$(CI_PHASE_1)" "$(CI_PHASE_2)"; do \
@@ -61,10 +70,14 @@ ci: eco-sources
 	test $$failed -eq 0
 
 # Sources, design description, testbench, coverage and mutants of each level
-# Coverage joined at the RTL freeze.
+# Coverage joined at the RTL freeze. The 8533 grade's RTL is 1.1's, whose coverage and mutants
+# run at glu_eco1, so its levels run the lock, the design and the bench at the new period.
 $(addprefix ci-step-function-,$(CI_LEVELS)): ci-step-function-%:
 	$(if $(filter glu_eco1,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
+
+$(addprefix ci-step-function-,$(CI_LEVELS_8533)): ci-step-function-%: eco-sources
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
 
 # SMEM through global placement, and the other levels' synthesis
 ci-step-flow:
@@ -73,10 +86,21 @@ ci-step-flow:
 	  test -s $$file || { echo "ci: the flow left no $$file"; exit 1; }; \
 	done
 
-# Placed SMEM netlist against the RTL
+# SMEM of the 8533 grade through global placement at 937.5 ps, and the grade's synthesis of the
+# other levels, which needs its partitions' views
+ci-step-flow-8533:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-flow_8533 synth-loader_8533 synth-glu_8533
+	@for file in $(EARLY_smem_8533) $(EARLY_loader_8533) $(EARLY_glu_8533); do \
+	  test -s $$file || { echo "ci: the flow left no $$file"; exit 1; }; \
+	done
+
+# Placed SMEM netlist against the RTL that its grade synthesized
 ci-step-equiv:
 	@$(if $(value equiv_run),true,echo "ci: tools/tools.mk defines no equiv_run"; exit 1)
-	@$(call equiv_run,glu_smem,$(PLACED_NETLIST_smem),$(CI_DIR)/equiv_smem,$(EQUIV_CLOCKS_smem))
+	@RTL_LIST=$(SYNTH_RTL_LIST) $(call equiv_run,glu_smem,$(PLACED_NETLIST_smem),$(CI_DIR)/equiv_smem,$(EQUIV_CLOCKS_smem))
+
+ci-step-equiv-8533:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=8533 ci-step-equiv
 
 # Show that the proof fails on the placed SMEM with one AND gate turned into an OR gate
 # This takes several minutes, so it stays out of the CI run.
@@ -91,11 +115,13 @@ equiv-selftest: $(call level_dir,smem)/6_place.odb
 	echo "selftest: the proof fails on the changed gate, as it must"
 
 # Constraints of each level on its synthesized netlist or placed layout
-$(addprefix ci-step-early-,$(CI_LEVELS)): ci-step-early-%:
+$(addprefix ci-step-early-,$(CI_LEVELS) $(CI_LEVELS_8533)): ci-step-early-%:
 	@test -s $(EARLY_$*) || { echo "ci: no $(EARLY_$*) to judge"; exit 1; }
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) $(EARLY_VARS_$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_$*
 
 ci-step-floorplan-smem: check-floorplan-smem
+ci-step-floorplan-smem-8533:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=8533 check-floorplan-smem
 ci-step-floorplan-selftest: check-floorplan-selftest
 
 # Floorplan and scan targets of a placed level
@@ -131,3 +157,27 @@ xcheck:
 
 ci-step-xcheck: xcheck
 ci-step-xcheck-glu_eco1: xcheck-glu_eco1
+
+# Released levels kept off the pending list
+# Their sign-off runs with --release, which allows nothing open, and a row naming one of them
+# fails here, so that a change made for the 8533 grade that costs a released level fails at once.
+RELEASED_LEVELS := loader smem glu glu_eco1
+PENDING_LIST    ?= signoff/pending
+
+.PHONY: pending pending-selftest
+pending:
+	@RELEASED_LEVELS="$(RELEASED_LEVELS)" OPEN_GRADE=8533 bash scripts/check_pending.sh $(PENDING_LIST)
+
+# Show that the check fails on a row that lists 2 ps of hold lost at the top of 1.0
+pending-selftest:
+	@mkdir -p $(CI_DIR)/selftest
+	@{ cat $(PENDING_LIST); echo "glu:slack    2 ps of hold lost at FF"; } > $(CI_DIR)/selftest/pending
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pending PENDING_LIST=$(CI_DIR)/selftest/pending \
+	    > $(CI_DIR)/selftest/pending.log 2>&1; then \
+	  cat $(CI_DIR)/selftest/pending.log; echo "selftest: the check passed a row of glu"; exit 1; \
+	fi
+	@grep '^FAIL pending: glu:slack' $(CI_DIR)/selftest/pending.log || { echo "selftest: no failure on the row of glu"; exit 1; }
+	@echo "selftest: the pending check fails on a row of a released level, as it must"
+
+ci-step-pending: pending
+ci-step-pending-selftest: pending-selftest

@@ -6,16 +6,19 @@ SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets s
 	port-budgets-selftest mutant-compare-selftest \
 	run-glu_eco1 flat-timing-glu_eco1 clock-targets-glu_eco1 targets-glu_eco1 scan-shift-glu_eco1 \
 	port-budgets-glu_eco1 xcheck xcheck-glu_eco1 flat-timing-selftest-glu_eco1 clock-targets-selftest-glu_eco1 \
-	targets-selftest-glu_eco1 port-budgets-selftest-glu_eco1
+	targets-selftest-glu_eco1 port-budgets-selftest-glu_eco1 eco-equiv-selftest eco-points-selftest pending \
+	run-loader_8533 run-smem_8533 run-glu_8533 flat-timing-8533 clock-targets-8533 targets-8533 scan-shift-8533 \
+	port-budgets-8533
 
 .PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS))
 
-# GDS and hand-off views of every level, release 1.0 first and then its ECO
+# GDS and hand-off views of every level, release 1.0 first, then its ECO and the 8533 grade
 # The top reads the partitions' final views, so they are built first.
 layouts:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-loader views-loader final-smem views-smem
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu views-glu
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu_eco1 views-glu_eco1
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layouts-8533
 
 # Build every level, then run each step, also after a failure, and count them
 # The partitions' whole runs go first, because the top's run needs their verdicts. Each writes
@@ -35,13 +38,22 @@ signoff: layouts
 	test $$failed -eq 0
 
 # Whole run of one level
-# SIGNOFF_FLAGS adds options such as --record. The ECO's configuration reads the patched copy of
-# the RTL and testbench.
+# Released levels run with --release, which allows nothing open and compares the figures with
+# runs/signoff.csv. A level of the 8533 grade does too once the pending list names none of its
+# items; SIGNOFF_FLAGS adds options such as --record. The ECO's configuration and the grade's
+# read the patched copy of the RTL and testbench.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-run-,$(LEVELS) glu_eco1): signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS)
 
-signoff-run-glu_eco1: eco-sources
+$(addprefix signoff-run-,$(addsuffix _8533,$(LEVELS))): signoff-run-%:
+	@flags="$(SIGNOFF_FLAGS)"; \
+	if grep -q '^$*:' signoff/pending; then echo "signoff: $* has open items, so it runs without --release"; \
+	else flags="--release $$flags"; fi; \
+	echo "$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags"; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags
+
+signoff-run-glu_eco1 $(addprefix signoff-run-,$(addsuffix _8533,$(LEVELS))): eco-sources
 
 # Project scripts for what the command does not judge, and their selftests
 $(addprefix signoff-,$(filter-out run-%,$(SIGNOFF_STEPS))): signoff-%:

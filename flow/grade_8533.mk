@@ -4,17 +4,15 @@
 SYNTH_RTL_LIST := $(BUILD)/glu_eco1/src/rtl/files.f
 
 # Constraints of the grade
-# Shift mode runs at 10 ns as in 1.0. The top's shift constraints bound the crossings by the new
-# period.
+# Shift mode runs at 10 ns as in 1.0, so SMEM keeps its shift constraints. The LOADER's hold
+# idx_ready after the mean arrival, as its functional ones do, and the top's bound the crossings
+# by the new period.
 SDC_FUNC_loader  := constraints/loader_8533_func.sdc
 SDC_FUNC_smem    := constraints/smem_8533_func.sdc
 SDC_FUNC_glu     := constraints/glu_8533_func.sdc
 SYNTH_SDC_loader := $(SDC_FUNC_loader)
 SYNTH_SDC_smem   := $(SDC_FUNC_smem)
 SYNTH_SDC_glu    := $(SDC_FUNC_glu)
+SDC_shift_loader := constraints/loader_8533_shift.sdc
 SDC_shift_glu    := constraints/glu_8533_shift.sdc
 
-# Shift constraints of the partitions
-# SMEM's are 1.0's. The LOADER's hold idx_ready after the mean arrival, as its functional ones do.
-BUDGET_SDC_loader_shift := constraints/loader_8533_shift.sdc
-BUDGET_SDC_smem_shift   := constraints/smem_shift.sdc

@@ -16,3 +16,16 @@ $(addsuffix _8533,$(GRADE_TARGETS)): %_8533: $(OUTLINE) eco-sources
 layouts-8533: $(OUTLINE) eco-sources
 	$(grade_make) final-loader views-loader final-smem views-smem
 	$(grade_make) final-glu views-glu
+
+# Checks of the grade, hand-off and pictures, each the target of 1.0 made in the grade
+# Their folders carry the grade's name (build/targets_8533, build/glu_8533/flat). The grade's RTL
+# is 1.1's, so its four-state run is glu_eco1's.
+GRADE_CHECKS := flat-timing clock-targets targets scan-shift port-budgets handoff handoff-commit-views \
+	pictures excerpts htree-report physical-netlists drc-seeds drc-coverage
+
+.PHONY: $(addsuffix -8533,$(GRADE_CHECKS)) xcheck-8533
+
+$(addsuffix -8533,$(GRADE_CHECKS)): %-8533: $(OUTLINE) eco-sources
+	$(grade_make) $*
+
+xcheck-8533: xcheck-glu_eco1

@@ -56,22 +56,22 @@ $(HTREE_REPORT): $(call level_dir,glu)/10_final.odb $(call level_dir,glu)/final/
 # Files of the hand-off, each as DESTINATION|SOURCE|LEVEL|VIEW|CORNER_OR_MODE|TARGET
 # Every corner's parasitics come from the one extraction of the final layout.
 define level_handoff
-HANDOFF_FILES += $(1)/$(2).gds|$(call level_dir,$(1))/final/$(1).gds|$(1)|gds|-|final-$(1)
-HANDOFF_FILES += $(1)/$(2).lef|$(call level_dir,$(1))/views/$(2).lef|$(1)|lef|-|views-$(1)
-HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib|$(call level_dir,$(1))/views/$(2)_$(corner).lib|$(1)|liberty|$(corner)|views-$(1))
-HANDOFF_FILES += $(1)/$(2).v|$(call level_dir,$(1))/final/$(1).v|$(1)|netlist|-|final-$(1)
-HANDOFF_FILES += $(1)/$(2)_pg.v|$(call level_dir,$(1))/final/$(1)_pg.v|$(1)|netlist_supplies|-|final-$(1)
-HANDOFF_FILES += $(1)/$(2)_physical.v|$(call level_dir,$(1))/final/$(1)_physical.v|$(1)|netlist_physical|-|physical-netlists
-HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).spef|$(call level_dir,$(1))/final/$(1).spef|$(1)|spef|$(corner)|final-$(1))
-HANDOFF_FILES += $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc|constraints/$(1)_$(mode).sdc|$(1)|sdc|$(mode)|handoff)
+HANDOFF_FILES += $(1)/$(2).gds|$(call level_dir,$(1))/final/$(1).gds|$(1)$(grade_suffix)|gds|-|final-$(1)$(grade_suffix)
+HANDOFF_FILES += $(1)/$(2).lef|$(call level_dir,$(1))/views/$(2).lef|$(1)$(grade_suffix)|lef|-|views-$(1)$(grade_suffix)
+HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib|$(call level_dir,$(1))/views/$(2)_$(corner).lib|$(1)$(grade_suffix)|liberty|$(corner)|views-$(1)$(grade_suffix))
+HANDOFF_FILES += $(1)/$(2).v|$(call level_dir,$(1))/final/$(1).v|$(1)$(grade_suffix)|netlist|-|final-$(1)$(grade_suffix)
+HANDOFF_FILES += $(1)/$(2)_pg.v|$(call level_dir,$(1))/final/$(1)_pg.v|$(1)$(grade_suffix)|netlist_supplies|-|final-$(1)$(grade_suffix)
+HANDOFF_FILES += $(1)/$(2)_physical.v|$(call level_dir,$(1))/final/$(1)_physical.v|$(1)$(grade_suffix)|netlist_physical|-|physical-netlists$(grade_suffix)
+HANDOFF_FILES += $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).spef|$(call level_dir,$(1))/final/$(1).spef|$(1)$(grade_suffix)|spef|$(corner)|final-$(1)$(grade_suffix))
+HANDOFF_FILES += $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc|$(SDC_$(mode)_$(1))|$(1)$(grade_suffix)|sdc|$(mode)|handoff)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_handoff,$(level),$(TOP_$(level)))))
 
-HANDOFF_FILES += reports/htree.rpt|$(HTREE_REPORT)|glu|htree|$(subst $(handoff_space),+,$(strip $(HTREE_CORNERS)))|htree-report
+HANDOFF_FILES += reports/htree.rpt|$(HTREE_REPORT)|glu$(grade_suffix)|htree|$(subst $(handoff_space),+,$(strip $(HTREE_CORNERS)))|htree-report$(grade_suffix)
 HANDOFF_FILES += $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach part,.log _setup.rpt _hold.rpt _summary.rpt, \
-	reports/flat_$(mode)_$(corner)$(part)|$(FLAT_DIR)/$(mode)_$(corner)$(part)|glu|flat_timing|$(mode)+$(corner)|flat-timing)))
-HANDOFF_FILES += reports/clock_targets.log|$(FLAT_DIR)/clock_targets.log|glu|clock_targets|ss|clock-targets
-HANDOFF_FILES += $(foreach file,$(PORT_BUDGET_FILES),reports/port_budgets$(suffix $(file))|$(file)|loader+smem|port_budgets|func+shift|port-budgets)
+	reports/flat_$(mode)_$(corner)$(part)|$(FLAT_DIR)/$(mode)_$(corner)$(part)|glu$(grade_suffix)|flat_timing|$(mode)+$(corner)|flat-timing$(grade_suffix))))
+HANDOFF_FILES += reports/clock_targets.log|$(FLAT_DIR)/clock_targets.log|glu$(grade_suffix)|clock_targets|ss|clock-targets$(grade_suffix)
+HANDOFF_FILES += $(foreach file,$(PORT_BUDGET_FILES),reports/port_budgets$(suffix $(file))|$(file)|loader$(grade_suffix)+smem$(grade_suffix)|port_budgets|func+shift|port-budgets$(grade_suffix))
 
 # Flat timing and the clock targets are checks that run on their own, before the hand-off
 $(FLAT_DIR)/%:
@@ -101,17 +101,17 @@ handoff: $(foreach file,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(call handoff_field,$(f
 
 # Committed LEF and Liberty of every level, with their manifest
 # The sign-off configurations compare these with a rebuild ([[rebuilt]]).
-COMMITTED_FILES := $(foreach level,$(LEVELS),$(level)/$(TOP_$(level)).lef|$(call level_dir,$(level))/views/$(TOP_$(level)).lef|$(level)|lef|-|views-$(level) \
-	$(foreach corner,$(VIEW_CORNERS),$(level)/$(TOP_$(level))_$(corner).lib|$(call level_dir,$(level))/views/$(TOP_$(level))_$(corner).lib|$(level)|liberty|$(corner)|views-$(level)))
+COMMITTED_FILES := $(foreach level,$(LEVELS),$(level)$(grade_suffix)/$(TOP_$(level)).lef|$(call level_dir,$(level))/views/$(TOP_$(level)).lef|$(level)$(grade_suffix)|lef|-|views-$(level)$(grade_suffix) \
+	$(foreach corner,$(VIEW_CORNERS),$(level)$(grade_suffix)/$(TOP_$(level))_$(corner).lib|$(call level_dir,$(level))/views/$(TOP_$(level))_$(corner).lib|$(level)$(grade_suffix)|liberty|$(corner)|views-$(level)$(grade_suffix)))
 
 handoff-commit-views: $(foreach file,$(COMMITTED_FILES),$(call handoff_field,$(file),2))
 	@$(foreach file,$(COMMITTED_FILES),mkdir -p $(dir $(COMMITTED_VIEWS)/$(call handoff_field,$(file),1)); \
 	  cp $(call handoff_field,$(file),2) $(COMMITTED_VIEWS)/$(call handoff_field,$(file),1);)
-	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS) --output $(COMMITTED_VIEWS)/MANIFEST --ignore $(COMMITTED_VIEWS) \
+	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS) --output $(COMMITTED_VIEWS)/MANIFEST$(grade_suffix) --ignore $(COMMITTED_VIEWS) \
 	  $(foreach file,$(COMMITTED_FILES),'$(call handoff_manifest_entry,$(file))')
 
 # Excerpts of the flat timing and H-tree reports for the run records
-EXCERPT_DIR ?= runs/handoff
+EXCERPT_DIR ?= runs/handoff$(grade_suffix)
 
 .PHONY: excerpts
 excerpts: $(HTREE_REPORT)

@@ -34,6 +34,13 @@ SYNTH_SDC_loader ?= constraints/loader_synth.sdc
 SYNTH_SDC_smem   ?= constraints/smem_synth.sdc
 SYNTH_SDC_glu    ?= $(SDC_FUNC_glu)
 
+# Constraints of each mode, by the mode's name
+SDC_func_loader   = $(SDC_FUNC_loader)
+SDC_func_smem     = $(SDC_FUNC_smem)
+SDC_func_glu      = $(SDC_FUNC_glu)
+SDC_shift_loader ?= constraints/loader_shift.sdc
+SDC_shift_smem   ?= constraints/smem_shift.sdc
+
 # Routing layers
 # Partitions route on M2 to M6 with their supply pins on M6, the top up to M7.
 MIN_ROUTING_LAYER := M2

@@ -7,14 +7,14 @@ PICTURE_HEIGHT ?= 1100
 PICTURE_LEFS    = $(CELL_LEFS) $(SRAM_LEF) $(MACRO_LEFS_glu)
 picture_run     = $(PYTHON_EXE) scripts/layout_picture.py $(1) --width $(PICTURE_WIDTH) --height $(PICTURE_HEIGHT)
 
-PICTURES := $(PICTURE_DIR)/floorplan_glu.png $(PICTURE_DIR)/placement_loader.png $(PICTURE_DIR)/placement_smem.png \
-	$(foreach level,$(LEVELS),$(PICTURE_DIR)/congestion_$(level).png)
+PICTURES := $(PICTURE_DIR)/floorplan_glu$(grade_suffix).png $(PICTURE_DIR)/placement_loader$(grade_suffix).png $(PICTURE_DIR)/placement_smem$(grade_suffix).png \
+	$(foreach level,$(LEVELS),$(PICTURE_DIR)/congestion_$(level)$(grade_suffix).png)
 
 .PHONY: pictures
 pictures: $(PICTURES)
 
 # Top floorplan, with the SRAMs from SMEM's own layout
-$(PICTURE_DIR)/floorplan_glu.png: $(call level_dir,glu)/final/glu.def $(call level_dir,smem)/final/smem.def $(MACRO_LEFS_glu) scripts/layout_picture.py
+$(PICTURE_DIR)/floorplan_glu$(grade_suffix).png: $(call level_dir,glu)/final/glu.def $(call level_dir,smem)/final/smem.def $(MACRO_LEFS_glu) scripts/layout_picture.py
 	@mkdir -p $(@D)
 	$(call picture_run,floorplan $< $@ --lef $(PICTURE_LEFS) --inner glu_smem=$(call level_dir,smem)/final/smem.def)
 
@@ -27,7 +27,7 @@ ROUTE_CLOCK_LAYERS_glu    :=
 
 # Placement of each partition by unit
 define placement_rule
-$(PICTURE_DIR)/placement_$(1).png: $(call level_dir,$(1))/final/$(1).def scripts/layout_picture.py
+$(PICTURE_DIR)/placement_$(1)$(grade_suffix).png: $(call level_dir,$(1))/final/$(1).def scripts/layout_picture.py
 	@mkdir -p $$(@D)
 	$$(call picture_run,placement $(1) $$< $$@ --lef $$(PICTURE_LEFS))
 endef
@@ -46,7 +46,7 @@ $(PICTURE_WORK)/$(1).congestion: $(call level_dir,$(1))/10_final.odb scripts/con
 	  || { tail -20 $(PICTURE_WORK)/$(1)_congestion.log; exit 1; }
 	@mv $$@.tmp $$@
 
-$(PICTURE_DIR)/congestion_$(1).png: $(PICTURE_WORK)/$(1).congestion $(call level_dir,$(1))/final/$(1).def scripts/layout_picture.py
+$(PICTURE_DIR)/congestion_$(1)$(grade_suffix).png: $(PICTURE_WORK)/$(1).congestion $(call level_dir,$(1))/final/$(1).def scripts/layout_picture.py
 	@mkdir -p $$(@D)
 	$$(call picture_run,congestion $$< $$@ --def $(call level_dir,$(1))/final/$(1).def --lef $$(PICTURE_LEFS))
 endef

@@ -7,8 +7,8 @@ BUDGET_CLOCK   ?= core_clk
 # Partition constraints of each mode
 BUDGET_SDC_loader_func  ?= $(SDC_FUNC_loader)
 BUDGET_SDC_smem_func    ?= $(SDC_FUNC_smem)
-BUDGET_SDC_loader_shift ?= constraints/loader_shift.sdc
-BUDGET_SDC_smem_shift   ?= constraints/smem_shift.sdc
+BUDGET_SDC_loader_shift ?= $(SDC_shift_loader)
+BUDGET_SDC_smem_shift   ?= $(SDC_shift_smem)
 
 # Setup at the slow corner, hold at the fast one
 budget_path_ss := max
