@@ -71,25 +71,28 @@ set_output_delay {*}$core -min -24 [get_ports req_*]
 # busy sets up the root clock gate at the tap, whose clock runs about 250 ps ahead of these
 # registers, through the top's enable logic, so it is given 550 ps outside. cfg_enable comes from
 # the south strip, 303 ps away at the upper LOADER in run B1; the top's layout, timed at this
-# budget, keeps it within 300 ps (275 ps at 340, run B2). Hold at the pulse register needs
-# stat_tile to stay up to 4 ps after the mean arrival, so it holds 10 ps.
+# budget, keeps it within 300 ps (275 ps at 340, run B2). It changes no earlier than 20 ps after
+# the mean arrival, since it leaves a register of the top's south strip, so that its path to
+# idx_ready, which holds 30 ps, needs no hold cells that would eat its 129.5 ps. Hold at the pulse
+# register needs stat_tile to stay up to 4 ps after the mean arrival, so it holds 10 ps.
 set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$core -max 300 [get_ports cfg_enable]
-set_input_delay {*}$core -min 0 [get_ports cfg_enable]
+set_input_delay {*}$core -min 20 [get_ports cfg_enable]
 set_output_delay {*}$core -max 550 [get_ports busy]
 set_output_delay {*}$core -min 0 [get_ports busy]
 set_output_delay {*}$core -max 300 [get_ports stat_tile]
 set_output_delay {*}$core -min -10 [get_ports stat_tile]
 
 # Scan pins
-# The top's scan budget of 267 ps plus the wire from the south strip lies outside. The scan data
-# wires to the upper LOADERs and their repeaters take up to 748 ps in functional mode (run B1), so
-# the scan data pins get 800 ps; scan enable and test mode keep 450 ps, since they reach the
-# clock gates.
+# The top's scan budget of 234.4 ps plus the wire from the south strip lies outside. In 1.0 the
+# scan data pins got 800 ps, since the top's unhurried wires to the upper LOADERs took up to 748 ps
+# (run B1); at 937.5 ps that leaves 109.5 ps inside the LOADER, less than the hold cells that a
+# scan input needs against the mean arrival. They get 600 ps, which leaves the top 365.6 ps for
+# those wires. Scan enable and test mode keep 450 ps, since they reach the clock gates.
 set_input_delay {*}$core -max 450 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 800 [get_ports scan_in*]
+set_input_delay {*}$core -max 600 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 800 [get_ports scan_out*]
+set_output_delay {*}$core -max 600 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

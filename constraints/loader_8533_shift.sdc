@@ -35,3 +35,6 @@ set_output_delay {*}$core -min -24 [get_ports req_*]
 set_output_delay {*}$core -min -40 [get_ports {tile_valid tile_beat* tile_data*}]
 set_output_delay {*}$core -min -10 [get_ports stat_tile]
 set_output_delay {*}$core -min -30 [get_ports idx_ready]
+
+# cfg_enable leaves a register of the top 20 ps or more after the mean arrival, as in functional mode
+set_input_delay {*}$core -min 20 [get_ports cfg_enable]

@@ -63,10 +63,9 @@ set_output_delay {*}$core -max 550 [get_ports busy]
 set_output_delay {*}$core -min 0 [get_ports busy]
 
 # Scan pins
-# The top's scan budget of 267 ps plus the wire from the south strip lies outside. The scan data
-# wires took up to 534 ps in functional mode in run B1 and 653 ps in another layout of the top
-# (run B2), so the scan data pins get 640 ps, which the top's layout then holds; scan enable and
-# test mode keep 450 ps, since they reach the clock gates.
+# The top's scan budget of 234.4 ps plus the wire from the south strip lies outside. The scan data
+# pins keep 1.0's 640 ps, which leaves the top 405.6 ps for its wires to SMEM's pins and SMEM
+# 269.5 ps inside; scan enable and test mode keep 450 ps, since they reach the clock gates.
 set_input_delay {*}$core -max 450 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 640 [get_ports scan_in*]

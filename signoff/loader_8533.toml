@@ -80,7 +80,7 @@ input_ns = [0.0, 0.3]
 [[timing.port]]
 name = "cfg_enable"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.02, 0.3]
 
 [[timing.port]]
 name = "busy"
@@ -105,12 +105,12 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
