@@ -226,3 +226,68 @@ the CTRL handshake, a fabric reset in either ERROR cycle, the port budgets of
 the new outputs, the top's hold share (room for about 86 delay cells), the
 ``[frozen]`` list of what the ECO keeps, equivalence against the synthesized
 RTL of release 1.1, and the fabric chain.
+
+Release 2.0 plan (8533 grade)
+=============================
+
+The plan's section on release 2.0 and the grade's limits were reviewed in one
+pass, which worked cases through the budgets at 937.5 ps and through the way
+the grade is signed off beside the released levels. It found no serious fault,
+and the two below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The locked pending list holds one row, ``*``, which matches every key.
+       A change made for the grade that cost the top of release 1.0 2 ps of
+       hold could be listed as ``glu:slack``, the run of ``glu`` would then
+       read SIGNOFF OPEN with exit 0, and ``make signoff`` and CI would
+       accept the regression.
+     - medium
+     - The row stays, because the grade's misses must be listable while it
+       closes. ``make signoff`` runs ``loader``, ``smem``, ``glu`` and
+       ``glu_eco1`` with ``--release``, which allows nothing open, and CI
+       fails when ``signoff/pending`` names one of them.
+     - ``make signoff``, whose whole runs of the released levels carry
+       ``--release``. The CI steps ``pending`` (no row of a released level)
+       and ``pending-selftest``, which adds a row ``glu:slack`` for 2 ps of
+       hold lost at FF and is seen to fail on it.
+   * - G2
+     - Growth was measured against the cell limit of synthesis (SMEM
+       synthesized 34,087 cells in release 1.0, against 60,000), but the
+       grade keeps the outline of release 1.0, so utilization binds first. A
+       LOADER placed at 61.4% against the floorplan check's 64% has room for
+       about 142 um2 of added cells, 4% of its placed area, and a netlist
+       upsized for 937.5 ps fails that check long before the cell limit. The
+       starting utilization was also missing from the targets that stay.
+     - medium
+     - The grade gains speed from the threshold voltage mix (one footprint
+       for SLVT, LVT and RVT) and from placement rather than from area. The
+       starting utilization (58% LOADER, 52% SMEM on the core of release
+       1.0) stays a target, and the floorplan check's window holds the placed
+       design.
+     - First synthesis and placement of the grade's levels, with their
+       utilization, in a run record of the grade. The floorplan check on the
+       grade's placed SMEM in CI (``floorplan-smem-8533``). The targets script
+       on the grade's final layouts.
+
+The pass also checked and found sound the scaled core port budgets, all
+rounded the tighter way (370, 414, 453 and 330 ps leave 539.5 ps for the index
+path, 495.5 ps for the tile outputs, 456.5 ps for the fill port, and 579.5,
+909.5 and 579.5 ps for the three legs of the pass-through), the partition
+budgets, whose station shares do not depend on the period, and the crossing
+bound of 937.5 ps against a two-cycle capture of 1,875 ps and the handshakes'
+settle waits. It also checked the bound on ``rst_n`` in scan shift, the clock
+tree of release 1.0 against the limits that stay (insertion 438.0 of 595 ps,
+skew 78.8 of 100 ps, tap spread 2.9 of 20 ps), the SRAM's 218 ps clock to
+output, 50 ps setup and 157 ps minimum period, the IR drop with SRAMs at
+5.69 mW (about 1.65% of 2.0% at the top and 0.60% of 1.0% in SMEM), the cell
+limits, each limit of the grade binding the right mode and level, and releases
+1.0 and 1.1 in their own build folders.

@@ -7,7 +7,9 @@ tensor cores of one shader core as 16-row tiles.
 
 These documents describe release 1.1, which changes only the AHB-Lite
 configuration slave, and give the behaviour of release 1.0 wherever it differs.
-Each release has its own release note.
+Release 2.0 has the function of release 1.1 at a core clock of 1066.7 MHz, for
+the 8533 MT/s memory grade, and the plan and the integration notes give its
+clock, budgets and views. Each release has its own release note.
 
 .. toctree::
    :maxdepth: 2
@@ -18,3 +20,4 @@ Each release has its own release note.
    design_review
    release
    release_1_1
+   release_2_0

@@ -23,6 +23,13 @@ pins, partitions and supply grid and adds its few new flops to the existing
 ``hclk`` tree (see AHB-Lite slave). Its timing at the ports and
 the partitions' figures equal those of release 1.0 (run C1).
 
+Release 2.0 is the function of release 1.1 laid out again for the 8533 MT/s
+memory grade, at a core clock of 937.5 ps. It keeps the outline, the pins, the
+partition outlines and the structure of the clock tree and supply grid, so the
+tables of pins, partition origins and supply pins below hold for it too. Its
+clock, budgets and views are in Release 2.0 (8533 grade), and its measured
+figures come from its own layouts, in the run records of the grade.
+
 Pins
 ====
 
@@ -1210,3 +1217,178 @@ pass-through bus over the LOADER column), and M8 and M9 carry only the grid,
 over the whole outline. Sign-off of the top found no signal wire above M7 and
 no supply wire above M9 (R6). Connect the chip's power grid to the M9 straps as
 stated under Power.
+
+Release 2.0 (8533 grade)
+========================
+
+Drive ``clk`` with the 8533 MT/s data rate divided by eight, 1066.7 MHz
+(937.5 ps). ``hclk`` stays at 400 MHz, and both clocks run at 100 MHz in scan
+shift. The grade's clock tree is built again by the same script, so take the
+mean clock arrivals at the port registers, and the balance of the chip's clock
+that follows from them, from the grade's sign-off runs (figures
+``clock_arrival_*``), not from the table of release 1.0.
+
+Port budgets of the grade
+-------------------------
+
+Budgets count from the mean arrival of the clock at the GLU's port registers in
+the grade's layout. Inputs are driven by BUFx4_ASAP7_75t_R, outputs drive
+10 fF, and the minimum delay is 0 ps for every port. The core budgets are
+those of release 1.0 scaled by 937.5/1066.7 and rounded up to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``idx*``
+     - ``core_clk``
+     - 370 ps
+     - 370 ps
+   * - ``tile*``
+     - ``core_clk``
+     - 414 ps
+     - 414 ps
+   * - ``l1_*``
+     - ``core_clk``
+     - 453 ps
+     -
+   * - ``tex_in``, ``tex_out``
+     - ``core_clk``
+     - 330 ps
+     - 330 ps
+   * - ``ahb_*``, ``ahb_reset_n``
+     - ``fab_clk``
+     - 1100 ps
+     - 1100 ps
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``, ``scan_en``, ``test_mode`` in
+       functional mode
+     - ``core_clk``
+     - 234.4 ps
+     - 234.4 ps
+   * - ``scan_in[22]``, ``scan_out[22]`` in functional mode
+     - ``fab_clk``
+     - 625 ps
+     - 625 ps
+   * - every port in scan shift
+     - 10 ns clocks
+     - 2.5 ns
+     - 2.5 ns
+
+Paths between the two clocks, and the path from ``rst_n`` to the reset
+synchronizer, are bounded by a maximum delay of 937.5 ps with no hold
+requirement. For example, an ``idxN_row`` bit must reach its pin at most 370 ps
+after the clock edge reaches the GLU's port registers.
+
+Partition port budgets of the grade
+-----------------------------------
+
+The partition pins and their places are those of release 1.0. The budgets
+below changed for the grade, and every other LOADER budget and every SMEM budget
+is that of release 1.0. :doc:`plan` derives each of them in its section on
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - LOADER pins
+     - Release 1.0
+     - Release 2.0
+   * - ``idx_valid``, ``idx_transpose``, ``idx_row*``
+     - input 540 ps
+     - input 490 ps
+   * - ``idx_ready``
+     - output 615 / 0 ps
+     - output 480 / -30 ps
+   * - ``tile_valid``, ``tile_beat*``, ``tile_data*``
+     - output 680 / -40 ps
+     - output 624 / -40 ps
+   * - ``tile_credit``
+     - input 560 ps
+     - input 504 ps
+   * - ``cfg_enable``
+     - input 300 / 0 ps
+     - input 300 / 20 ps
+   * - ``scan_in``, ``scan_out``
+     - input and output 800 ps
+     - input and output 600 ps
+
+``cfg_enable`` must change no earlier than 20 ps after the LOADER's mean clock
+arrival, which a register of the top's south strip gives. ``idx_ready`` now holds 30 ps after the LOADER's mean clock arrival, so the top
+puts no hold cells between it and the ``idxN_ready`` port. The port budget
+check measures every partition budget of the grade at the four LOADER
+placements on its final layouts, and the run records of the grade give the
+margins.
+
+Views and hand-off of the grade
+-------------------------------
+
+Each level of the grade keeps its views in a folder of its own:
+``views/loader_8533/``, ``views/smem_8533/`` and ``views/glu_8533/``. Each
+holds the LEF abstract of the level (``glu_loader.lef``, ``glu_smem.lef`` or
+``glu.lef``) and its Liberty models at SS, TT and FF (``glu_loader_ss.lib`` and
+so on). The flow writes the LEF and the SS model in one session and each other
+corner's model in a session of its own, from the final database and its
+extracted parasitics. A partition's session also writes the mean register
+clock arrival of its corner, which the top's layout stages use to time the
+partitions at their budgets. The top's model of each corner is timed with the
+partitions' models of that corner. ``make handoff-commit-views-8533`` copies
+the views into these folders with their manifest, and sign-off compares the
+committed views with a rebuild.
+
+``make handoff-8533`` writes the grade's hand-off folder,
+``build/handoff_8533``, with its manifest. It holds for every level the GDS, the
+LEF, the Liberty models at the three corners, the netlist with and without
+supplies, the physical netlist, the SPEF and the SDC of both modes, and the
+top's H-tree, flat timing, clock target and port budget reports, as the
+hand-off of release 1.0 does. Run ``make flat-timing-8533 clock-targets-8533``
+first, because the hand-off copies their reports.
+
+Building each release
+=====================
+
+All three releases are built from one checkout, each in its own folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 28 28
+
+   * - Release
+     - Make targets
+     - Build folders
+     - Views and hand-off
+   * - 1.0
+     - ``make final-loader views-loader final-smem views-smem``, then
+       ``make final-glu views-glu``
+     - ``build/loader``, ``build/smem``, ``build/glu``
+     - ``views/loader/``, ``views/smem/``, ``views/glu/``,
+       ``build/handoff``
+   * - 1.1
+     - ``make final-glu_eco1 views-glu_eco1``, on the top of release 1.0
+     - ``build/glu_eco1``
+     - ``views/glu_eco1/``, ``build/handoff_glu_eco1``
+   * - 2.0
+     - ``make layouts-8533``, or by level, such as
+       ``make final-loader_8533 views-loader_8533``
+     - ``build/loader_8533``, ``build/smem_8533``, ``build/glu_8533``
+     - ``views/loader_8533/``, ``views/smem_8533/``, ``views/glu_8533/``,
+       ``build/handoff_8533``
+
+``make layouts`` builds release 1.0, then the ECO of release 1.1, then the
+grade. ``make signoff`` runs ``make layouts``, the whole sign-off of every level
+of the three releases and the project's own checks. The released levels
+(``loader``, ``smem``, ``glu`` and ``glu_eco1``) always run with ``--release``.
+
+A target of the grade is a target of the flow with the suffix ``_8533``, such
+as ``synth-loader_8533``, ``place-smem_8533``, ``final-glu_8533`` or
+``views-glu_8533``. It runs the flow's own target with ``GRADE=8533``, after it
+has made the outline of release 1.0 and the patched sources of release 1.1,
+which the grade reads. ``make layouts-8533`` builds the grade's partitions
+first and then its top, because the top reads the partitions' views. The
+project's checks, hand-off and pictures of the grade take the suffix ``-8533``
+(``make flat-timing-8533``, ``make targets-8533``, ``make handoff-8533`` and the
+like), and write into folders that carry the grade's name.

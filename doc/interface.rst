@@ -10,6 +10,9 @@ and reset edges are defined in :doc:`plan`.
 
 This document describes release 1.1. Release 1.1 changes only the AHB-Lite
 slave, and wherever release 1.0 behaves differently, the text gives both.
+Release 2.0 has the ports, function and registers of release 1.1 cycle for
+cycle at a faster core clock, so only its clock and port budgets differ (see
+Clock and port budgets).
 
 Ports of ``glu``
 ================
@@ -178,6 +181,72 @@ a buffer in ``glu``.
      - 32
      - ``hclk``
      - HRDATA
+
+Clock and port budgets
+======================
+
+``clk`` carries the LPDDR5X data rate divided by eight. Releases 1.0 and 1.1
+serve the 7500 MT/s grade, and release 2.0 serves the 8533 MT/s grade. Every
+figure in this document that is counted in cycles holds in all three releases.
+
+A budget is the time outside the GLU, counted from the mean arrival of the
+clock at the GLU's port registers. An input must arrive within its budget, and
+an output gives the receiver its budget after the port. Every minimum delay is
+0 ps. :doc:`integration` gives the mean arrivals, the drivers and the loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - Ports
+     - Clock
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - period of ``clk``
+     - ``core_clk``
+     - 1066.7 ps (937.5 MHz)
+     - 937.5 ps (1066.7 MHz)
+   * - period of ``hclk``
+     - ``fab_clk``
+     - 2500 ps (400 MHz)
+     - 2500 ps (400 MHz)
+   * - ``idxN_*`` input and output
+     - ``core_clk``
+     - 420 ps
+     - 370 ps
+   * - ``tileN_*`` input and output
+     - ``core_clk``
+     - 470 ps
+     - 414 ps
+   * - ``l1_*`` input
+     - ``core_clk``
+     - 515 ps
+     - 453 ps
+   * - ``tex_in`` input, ``tex_out`` output
+     - ``core_clk``
+     - 375 ps
+     - 330 ps
+   * - ``ahb_*`` and ``ahb_reset_n``
+     - ``fab_clk``
+     - 1100 ps
+     - 1100 ps
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``, ``scan_en``, ``test_mode`` in
+       functional mode
+     - ``core_clk``
+     - 266.7 ps
+     - 234.4 ps
+   * - ``scan_in[22]``, ``scan_out[22]`` in functional mode
+     - ``fab_clk``
+     - 625 ps
+     - 625 ps
+   * - every port in scan shift, both clocks at 10 ns
+     -
+     - 2.5 ns
+     - 2.5 ns
+   * - ``rst_n`` to the reset synchronizer, maximum delay
+     - asynchronous
+     - 1 ns
+     - 937.5 ps
 
 Index ports
 ===========
@@ -392,11 +461,12 @@ Registers
      - ID
      - RO
      - constant
-     - [31:16] 0x474C. [15:8] revision, 1 in release 1.1 and 0 in release 1.0.
-       [7:0] ``LANES``. At ``LANES = 4`` ID reads 0x474C0104 in release 1.1
-       and 0x474C0004 in release 1.0.
+     - [31:16] 0x474C. [15:8] revision, 1 in releases 1.1 and 2.0 and 0 in
+       release 1.0. [7:0] ``LANES``. At ``LANES = 4`` ID reads 0x474C0104 in
+       releases 1.1 and 2.0 and 0x474C0004 in release 1.0.
 
-Software tells the releases apart by ID bits [15:8].
+Software tells release 1.0 from the later releases by ID bits [15:8]. Releases
+1.1 and 2.0 read the same ID, since their function is the same.
 
 CTRL reaches the core, and STATUS, TILES and FILLS reach the fabric, through
 handshakes between the clock domains. A CTRL write takes effect in the LOADERs

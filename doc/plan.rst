@@ -11,8 +11,10 @@ partitions: ``glu_loader`` (four instances) and ``glu_smem`` (one instance).
 
 This plan is the GLU's specification. The behaviour at the ports and registers
 is given in :doc:`interface`, and the chip-level view in :doc:`integration`. It
-covers release 1.0 and release 1.1, which changes only the AHB-Lite slave as an
-ECO on the layout of release 1.0 (see Release 1.1).
+covers release 1.0, release 1.1, which changes only the AHB-Lite slave as an
+ECO on the layout of release 1.0 (see Release 1.1), and release 2.0, which is
+the function of release 1.1 laid out again for a core clock of 1066.7 MHz (see
+Release 2.0 (8533 grade)).
 
 Levels and sizes
 ================
@@ -493,7 +495,8 @@ Clocks and modes
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 variation. Crossings and asynchronous inputs are bounded by a maximum delay of
-1 ns.
+1 ns. Release 2.0 runs ``core_clk`` at 937.5 ps, and its clocks, budgets and
+bounds are given in Release 2.0 (8533 grade).
 
 .. list-table::
    :header-rows: 1
@@ -1380,9 +1383,11 @@ committed files, and runs as scripted stages on it:
 #. Find the patch. Synthesis of the changed RTL restructures logic whose
    function did not change, so the cones of every register input and output of
    the synthesized netlists of 1.0 and 1.1 are compared over random vectors.
-   Seven differ and two registers are new. Their cones in the 1.1 netlist are
-   the cells to add, and the cells of 1.0 that only the replaced cones use are
-   the cells to remove.
+   Seven differ and two registers are new. The equivalence tool then compares
+   the two netlists, and the flow stops unless the points that it finds
+   different are exactly those endpoints, since random vectors can miss a rare
+   difference (run C3). Their cones in the 1.1 netlist are the cells to add, and
+   the cells of 1.0 that only the replaced cones use are the cells to remove.
 #. Take out the fill, remove those cells, add the new ones and move the changed
    register inputs and output buffers onto them. Place the new cells in free
    sites of the south strip beside the slave, and legalize them alone, with
@@ -1394,8 +1399,9 @@ committed files, and runs as scripted stages on it:
 #. Route the touched nets again, incrementally.
 #. Repair hold on the extracted routes at the patch's endpoints, with the top's
    margin of 15 ps.
-#. Fill again, write the DEF, netlist, SPEF, GDS and views, and compare the
-   final netlist with the synthesized 1.1 netlist over random vectors.
+#. Fill again, write the DEF, netlist, SPEF and views, prove the final netlist
+   equal to the synthesized 1.1 netlist with the equivalence tool, and only
+   then write the GDS (run C3).
 
 Run C1 added 51 cells (45 of the cones, two flops, three input buffers of
 ``ahb_size`` and one delay cell), removed 15 and moved none, and rerouted 242
@@ -1436,3 +1442,500 @@ inputs whose minimum delay is 0 ps, and their delay cells go into a top whose
 hold cells already take 7.70% of its cell area against the limit of 8% (run
 R6). An answered write must not reach CTRL in any phase. Setup on ``fab_clk``
 has wide room at its period of 2,500 ps.
+
+Release 2.0 (8533 grade)
+========================
+
+The memory system's next grade runs at 8533 MT/s. The core clock is that data
+rate divided by eight, 1066.7 MHz, and release 2.0 is the GLU at this core
+period of 937.5 ps. Its RTL is that of release 1.1, which gives it the function
+and register map of release 1.1 cycle for cycle, and ID reads 0x474C0104. It keeps the
+outline, partition outlines, pin sides, pin order and pin shapes of release
+1.0, and takes 1.0's place in the shader core. The 16 SRAMs and their
+placement, the partitions, the H-tree script, the routing layers, the modes and
+the names of the clocks and ports are also those of release 1.0. Every level
+misses 937.5 ps on the layouts of release 1.0 (see Closing timing at
+937.5 ps), and the grade is therefore implemented again from synthesis at the
+new period.
+
+The grade's levels are ``loader_8533``, ``smem_8533`` and ``glu_8533``. Each
+builds in ``build/NAME``, keeps its views in ``views/NAME/``, and is signed off
+by ``signoff/NAME.toml`` with its limits in ``signoff/NAME.limits.toml``. The
+testbench and test list are those of release 1.1 and are not changed for the
+grade, and no test is loosened to pass a faster netlist. Releases 1.0 and 1.1
+stay buildable from the same tree. The grade has its own constraints, settings
+and build folders, so that ``make`` rebuilds the DEFs, netlists and views of
+release 1.0 byte for byte and those of release 1.1 as in run C1.
+
+.. list-table:: What differs from release 1.0
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Release 1.0
+     - Release 2.0
+   * - core clock period
+     - 1066.7 ps (937.5 MHz)
+     - 937.5 ps (1066.7 MHz)
+   * - RTL, testbench and test list
+     - the frozen RTL in ``rtl/`` and the testbench in ``tb/``
+     - release 1.1's, from the patched copy that the ECO's make writes in
+       ``build/glu_eco1/src``
+   * - functional constraints
+     - ``constraints/LEVEL_func.sdc``
+     - ``constraints/LEVEL_8533_func.sdc``, with the budgets below
+   * - shift constraints
+     - ``constraints/LEVEL_shift.sdc``
+     - ``glu_8533_shift.sdc`` (crossing bounds) and ``loader_8533_shift.sdc``
+       (``idx_ready`` hold), while SMEM keeps ``smem_shift.sdc``
+   * - constraints of synthesis
+     - the partition budgets of the RTL freeze for LOADER and SMEM
+     - the grade's functional constraints at every level
+   * - settings
+     - ``flow/levels.mk`` and the flow's defaults
+     - ``flow/grade_8533.mk`` over those, read when ``GRADE`` is 8533
+   * - build folders
+     - ``build/loader``, ``build/smem``, ``build/glu``
+     - ``build/loader_8533``, ``build/smem_8533``, ``build/glu_8533``
+
+Clocks at 937.5 ps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 20 22 30
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty setup / hold
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - 937.5 ps (1066.7 MHz)
+     - 28 / 8 ps
+     - everything except the AHB-Lite slave
+   * - ``fab_clk``
+     - ``hclk``
+     - 2500 ps (400 MHz)
+     - 28 / 8 ps
+     - AHB-Lite slave and registers, asynchronous to ``core_clk``
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation, as in release 1.0. The modes are those of release 1.0, and in scan
+shift both clocks run at 10 ns.
+
+Core port budgets at 937.5 ps
+-----------------------------
+
+The block's neighbours run on the same core clock in the new grade and keep
+their share of the period. Every core port budget of release 1.0 is therefore
+scaled by 937.5/1066.7 and rounded up to the picosecond. Rounding up gives the
+neighbour the larger share and leaves the GLU the smaller, which is the tighter
+way for the block. The time left inside the block is the period less the 28 ps
+of setup uncertainty and the budget. Between the two pass-through stations it
+is the period less the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 17 17
+
+   * - Ports
+     - Release 1.0
+     - Scaled
+     - Release 2.0
+     - Left inside, 1.0
+     - Left inside, 2.0
+   * - ``idxN_*`` input, ``idxN_ready`` output
+     - 420 ps
+     - 369.1 ps
+     - 370 ps
+     - 618.7 ps
+     - 539.5 ps
+   * - ``tileN_*`` output, ``tileN_credit`` input
+     - 470 ps
+     - 413.1 ps
+     - 414 ps
+     - 568.7 ps
+     - 495.5 ps
+   * - ``l1_*`` input
+     - 515 ps
+     - 452.6 ps
+     - 453 ps
+     - 523.7 ps
+     - 456.5 ps
+   * - ``tex_in`` input to station 1
+     - 375 ps
+     - 329.6 ps
+     - 330 ps
+     - 663.7 ps
+     - 579.5 ps
+   * - station 1 to station 2
+     -
+     -
+     -
+     - 1038.7 ps
+     - 909.5 ps
+   * - station 2 to ``tex_out`` output
+     - 375 ps
+     - 329.6 ps
+     - 330 ps
+     - 663.7 ps
+     - 579.5 ps
+   * - core scan ports in functional mode
+     - 266.7 ps
+     -
+     - 234.4 ps
+     -
+     -
+
+The core scan ports stay at a quarter of the period. The AHB-Lite ports and
+``ahb_reset_n`` keep 1100 ps on ``fab_clk``, the fabric chain's scan ports keep
+625 ps (a quarter of 2500 ps), and every port keeps 2.5 ns in scan shift. Every
+minimum delay is 0 ps, and drivers and loads are those of release 1.0.
+
+Crossing bounds at 937.5 ps
+---------------------------
+
+Paths between ``core_clk`` and ``fab_clk`` are bounded by a maximum delay of
+one core period, 937.5 ps, in both modes (1 ns in release 1.0), and have no
+hold requirement.
+
+A sending side loads its holding register and raises its request at the same
+edge. The receiving side captures the holding register only at the edge after
+its second synchronizer stage has taken the request, which is two of its own
+periods after the first stage took it. On the core side this is at least
+2 x 937.5 = 1,875 ps after the launch, and on the fabric side at least
+5,000 ps. A holding register bit that arrives within 937.5 ps is therefore
+settled for at least 937.5 ps before any capture that can use it.
+
+The settle waits of the handshakes hold at the new period. On the CTRL side the
+receiving core stops capturing about four of its cycles after the request falls
+(4 x 0.9375 = 3.75 ns), while the holding register stays unchanged for at least
+17.5 ns after a fabric reset. On the status side the fabric needs about 10 ns,
+and the core reset (8 cycles at the pin and 2 in the synchronizer) and the
+wait of 8 cycles keep the holding register unchanged for at least
+18 x 0.9375 = 16.9 ns.
+
+``rst_n`` is asynchronous. Only its wire from the port to the clear pins of the
+reset synchronizer is bounded, by the same 937.5 ps, so an assertion reaches
+both flops within one core cycle. Removal is not timed, because the
+synchronizer releases the reset. In scan shift ``test_mode`` passes ``rst_n``
+straight to the core reset, and the same bound applies to its wire to the
+reset loads.
+
+Partition port budgets at 937.5 ps
+----------------------------------
+
+The grade keeps the partition pins, the stations and their places, so its
+budgets are derived from the same parts as those of release 1.0 (see Partition
+port budgets). The top's share of a station path (clock to output, wire and
+buffer, tap spread and variation, about 135 ps) does not depend on the period,
+and neither do the top's wire and buffer delays to the fill, reset, status and
+enable pins. Those budgets are therefore 1.0's. A budget on the west edge is
+the top's scaled port budget plus the allowance of release 1.0 for the top's
+port buffer, the west strip's buffers and the wire. Every budget counts from
+the mean clock arrival at the partition's registers, and the time left inside
+is 937.5 - 28 ps less the budget. One budget serves all four LOADER placements
+and SMEM's four bands.
+
+``idx_ready`` is the exception on the west edge. ``cfg_enable`` reaches it
+through one AND gate, so that path has the period, less the uncertainty and
+both budgets, inside the LOADER. Release 1.0 gave ``idx_ready`` the top's
+420 ps plus 195 ps, because the hold cells that the top put ahead of its port
+took up to 164 ps (run B2). At 937.5 ps that split (370 + 195 = 565 ps) would
+leave 937.5 - 28 - 300 - 565 = 44.5 ps for the path. ``idx_ready`` therefore
+holds 30 ps after the LOADER's mean arrival, a minimum output delay of -30 ps,
+so that the top needs no hold cells ahead of its port, and the top keeps
+110 ps beyond its 370 ps for the port buffer and the wire. The path then keeps
+937.5 - 28 - 300 - 480 = 129.5 ps inside the LOADER (123.7 ps in release 1.0).
+``cfg_enable`` leaves a register of the top's south strip, so it changes no
+earlier than 20 ps after the mean arrival (a minimum input delay of 20 ps).
+With 0 ps, the path from ``cfg_enable`` to ``idx_ready`` missed the 30 ps hold
+by 10.4 ps at FF, and hold cells on it would have eaten its 129.5 ps. The
+port budget check holds the top to that 20 ps at all four placements. The
+shift constraints hold ``idx_ready`` 30 ps after the mean arrival and
+``cfg_enable`` to 20 ps too.
+
+The LOADER's scan data pins had 800 ps in release 1.0, because the top's wires
+to the upper LOADERs took up to 748 ps in functional mode, where scan is idle
+(run B1). At 937.5 ps that would leave 109.5 ps inside the LOADER, too little
+for the hold cells that a scan input needs against the mean arrival. They get
+600 ps, which leaves 309.5 ps inside the LOADER and gives the top
+600 - 234.4 = 365.6 ps beyond its scan budget for those wires. The top's layout
+of the grade must therefore drive them faster than that of release 1.0 did.
+SMEM's scan data pins keep 640 ps.
+
+.. list-table:: LOADER pin budgets
+   :header-rows: 1
+   :widths: 24 15 15 11 35
+
+   * - Pins
+     - Release 1.0
+     - Release 2.0
+     - Left inside, 2.0
+     - Derivation
+   * - ``idx_valid``, ``idx_transpose``, ``idx_row*``
+     - input 540 ps
+     - input 490 ps
+     - 419.5 ps
+     - top budget of 370 ps plus 120 ps for the port buffer and the west
+       strip (up to 105 ps in run B1)
+   * - ``idx_ready``
+     - output 615 / 0 ps
+     - output 480 / -30 ps
+     - 429.5 ps
+     - top budget of 370 ps plus 110 ps for the port buffer and wire, with no
+       hold cells at the top (see above)
+   * - ``tile_valid``, ``tile_beat*``, ``tile_data*``
+     - output 680 / -40 ps
+     - output 624 / -40 ps
+     - 285.5 ps
+     - top budget of 414 ps plus 210 ps for the repeater, the port buffer and
+       the west strip (up to 176 ps in run B1)
+   * - ``tile_credit``
+     - input 560 ps
+     - input 504 ps
+     - 405.5 ps
+     - top budget of 414 ps plus 90 ps for the port buffer and wire (up to
+       85 ps in run B2)
+   * - ``crd``, ``rsp_*``
+     - input 300 ps
+     - input 300 ps
+     - 609.5 ps
+     - station path
+   * - ``req_*`` but ``req_valid``
+     - output 300 / -24 ps
+     - output 300 / -24 ps
+     - 609.5 ps
+     - station path, hold at the request station
+   * - ``req_valid``
+     - output 720 / -24 ps
+     - output 720 / -24 ps
+     - 189.5 ps
+     - enable tree of the request station (664 ps in run B1), driven from a
+       register
+   * - ``rst_n``
+     - input 300 ps
+     - input 300 ps
+     - 609.5 ps
+     - from ``glu`` registers on the ungated clock
+   * - ``cfg_enable``
+     - input 300 / 0 ps
+     - input 300 / 20 ps
+     - 609.5 ps
+     - from a ``glu`` register on the ungated clock; changes no earlier than
+       20 ps after the mean arrival, so its path to ``idx_ready`` needs no hold
+       cells
+   * - ``stat_tile``
+     - output 300 / -10 ps
+     - output 300 / -10 ps
+     - 609.5 ps
+     - to the ``glu`` pulse register
+   * - ``busy``
+     - output 550 / 0 ps
+     - output 550 / 0 ps
+     - 359.5 ps
+     - the root gate's clock at the tap runs ahead of the partition's
+       registers
+   * - ``scan_en``, ``test_mode``
+     - input 450 ps
+     - input 450 ps
+     - 459.5 ps
+     - top scan budget plus the wire from the south strip
+   * - ``scan_in``, ``scan_out``
+     - input and output 800 ps
+     - input and output 600 ps
+     - 309.5 ps
+     - see above
+
+.. list-table:: SMEM pin budgets
+   :header-rows: 1
+   :widths: 24 15 15 11 35
+
+   * - Pins
+     - Release 1.0
+     - Release 2.0
+     - Left inside, 2.0
+     - Derivation
+   * - ``reqN_*``
+     - input 300 ps
+     - input 300 ps
+     - 609.5 ps
+     - station path
+   * - ``crdN``, ``rspN_*`` but ``rspN_valid``
+     - output 300 / -14 ps
+     - output 300 / -14 ps
+     - 609.5 ps
+     - station path, hold at the credit and return stations
+   * - ``rspN_valid``
+     - output 680 / -14 ps
+     - output 680 / -14 ps
+     - 229.5 ps
+     - enable tree of the return station (628 ps in run B1), driven from a
+       register
+   * - ``fill_*``
+     - input 360 ps
+     - input 360 ps
+     - 549.5 ps
+     - fill register to SMEM's upper west edge (327 ps in run B1)
+   * - ``rst_n``
+     - input 300 ps
+     - input 300 ps
+     - 609.5 ps
+     - from a ``glu`` register on the ungated clock
+   * - ``busy``
+     - output 550 / 0 ps
+     - output 550 / 0 ps
+     - 359.5 ps
+     - the root gate's clock at the tap runs ahead of the partition's
+       registers
+   * - ``scan_en``, ``test_mode``
+     - input 450 ps
+     - input 450 ps
+     - 459.5 ps
+     - top scan budget plus the wire from the south strip
+   * - ``scan_in``, ``scan_out``
+     - input and output 640 ps
+     - input and output 640 ps
+     - 269.5 ps
+     - scan wires from the south strip (534 ps in run B1, 653 ps in run B2)
+
+Every minimum input delay, and every minimum output delay not named, is 0 ps.
+In scan shift every pin keeps 3000 ps, the top's 2500 ps plus 500 ps for port
+buffers and wires, with the minimum output delays of functional mode. The top's
+layout stages time each partition at these budgets, as in release 1.0. That
+they hold at the four placements is shown only by the port budget check on the
+grade's final layouts, whose margins the run records of the grade in runs/
+give.
+
+Targets that stay
+-----------------
+
+The outline is that of release 1.0, so the grade gains its speed from the
+threshold voltage mix and from placement, not from area. The targets below are
+those of release 1.0 and bind each level of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Target
+     - Limit
+     - Check
+   * - starting utilization, the grade's synthesized area with scan flops
+       and taps over the core of release 1.0
+     - 58% LOADER, 52% SMEM
+     - floorplan check, targets script
+   * - placed utilization
+     - 2 points below to 6 points above the starting utilization: 56% to 64%
+       LOADER, 50% to 58% SMEM
+     - floorplan check
+   * - SLVT cells
+     - at most 28% of the cells at each level
+     - targets script
+   * - hold cells
+     - under 8% of the cell area at each level
+     - targets script
+   * - tap arrivals at SS
+     - within 20 ps
+     - clock targets
+   * - insertion delay at SS
+     - under 595 ps
+     - clock targets
+   * - skew across the block at SS
+     - under 100 ps
+     - clock targets
+   * - static IR drop
+     - 2.0% top grid, 1.0% each partition
+     - sign-off
+   * - sustained and peak throughput, latency
+     - 500 and 400 cycles per 100 tiles, 30 cycles
+     - testbench
+   * - flat timing across the levels
+     - setup at SS, hold at SS and FF, both modes
+     - flat timing
+
+Scan shift through every chain and the four-state run also stay targets, and
+the four-state run of release 1.1's RTL serves the grade.
+The clock tree keeps its budgets of 250 ps from the clock entry to the taps and
+250 ps inside a partition, and its limits do not scale with the period. In
+release 1.0 the tree reached an insertion delay of 438.0 ps, which is 47% of
+the new period, a skew of 78.8 ps and a tap spread of 2.9 ps (run R6).
+
+Area is the binding limit, not the cell count. On the first placement of
+release 1.0 (run P1) a LOADER was placed at 61.4% of its core of 80.19 by
+68.04 um, which leaves 2.6 points, about 142 um2, for cells that the grade
+adds. SMEM was placed at 53.6% of its core of 152.77 by 350.46 um, which leaves
+4.4 points, about 2,360 um2. The cell limit of synthesis (1.5 times the cell
+count in each level's limits) lies far beyond this, so a netlist upsized for 937.5 ps
+fails the floorplan check long before it reaches that limit. The run records of
+the grade give each level's synthesized area and placed utilization.
+
+Power and IR drop at 1066.7 MHz
+-------------------------------
+
+The IR-drop limit stays split into 2.0% for the top grid and 1.0% for each
+partition. Each SRAM is taken at 5.69 mW, its 5 mW at full read rate at
+937.5 MHz scaled to 1066.7 MHz. Scaling the drops of release 1.0 (run R6) in the
+same way gives about 1.65% at the top and 0.60% in SMEM. This estimate leaves
+out the leakage of added SLVT cells, and the grade's own runs replace it. Power
+is reported with no limit.
+
+Closing timing at 937.5 ps
+--------------------------
+
+On the layouts of release 1.0 (run R6) the worst flat path is the LOADER's
+duplicate compare, from the index register of ``u_dedup`` to ``dup_distinct``,
+at +45.9 ps. The period is 129.2 ps shorter, so that path would miss by about
+83 ps. The sign-off setup slack of each level (loader +38.5 ps, smem
++102.6 ps, glu +88.9 ps) would become about -91, -27 and -40 ps.
+
+Speed is gained in this order:
+
+#. The threshold voltage mix. SLVT, LVT and RVT cells share a footprint, so a
+   faster flavour costs no area. Synthesis maps to RVT and LVT, and layout
+   repair may also take SLVT, which made up 1.68% to 4.76% of the cells in
+   release 1.0 (run R6) against the 28% allowed.
+#. Synthesis and timing-driven placement at the new period, with the grade's
+   constraints.
+#. Sizing in repair, within the placed utilization window.
+#. RTL restructuring inside a stage, only where a path in a report shows that
+   implementation can't close it. Such a change is a patch on the RTL of
+   release 1.1 and keeps every register's cycle behaviour, because the
+   testbench checks the idle latency of 29 cycles exactly and the tile order.
+
+No stage is added. The pipeline depth, the one-cycle pick, grant and
+pending-set update, and the round trip from the LOADER to SMEM and back stay
+as they are.
+
+Hold is the main risk. SLVT cells and upsized drivers shorten the minimum
+paths, while the top's hold cells took 7.70% of its cell area in release 1.0
+against the limit of 8%. The SRAM model has a typical timing view only and
+takes a 10% derate, so SMEM's paths into and out of the SRAMs (218 ps clock to
+output, 50 ps setup) are estimates. The run records of the grade give each
+level's cells, utilization, threshold voltage mix, slack and hold cells, and
+the lever used on each failing path.
+
+Sign-off of release 2.0
+-----------------------
+
+Release 2.0 is signed off by the whole sign-off run of ``loader_8533``,
+``smem_8533`` and ``glu_8533`` and by the project's own checks on the grade's
+layouts (flat timing, clock targets, targets, scan shift and port budgets).
+Each configuration holds a ``[frozen]`` table against the final layout of
+release 1.0 of its level, which keeps ports, pins, pin order and outline. In
+CI the grade's levels run the lock, design and bench checks at the new period,
+and the coverage and mutants of release 1.1's RTL run at ``glu_eco1``. CI
+also places the grade's SMEM at 937.5 ps and synthesizes its other levels,
+proves the placed SMEM equal to the RTL, runs the early sign-off of every level
+of the grade, and runs the floorplan check on the grade's placed SMEM.
+
+While the grade closes, each of its misses stands in ``signoff/pending`` with
+its figure, and a level of the grade runs with ``--release`` once the list
+names none of its items. Items of the released levels never stand there.
+``make signoff`` runs ``loader``, ``smem``, ``glu`` and ``glu_eco1`` with
+``--release``, which allows nothing open, and the CI step ``pending`` fails on
+a row that names one of them, or on a project check that belongs to no level
+of the grade. A change made for the grade that costs a released level anything
+therefore fails at once.

@@ -1,0 +1,147 @@
+===========
+Release 2.0
+===========
+
+Release 2.0 is the GLU for the memory system's 8533 MT/s grade, whose core clock, the data rate
+divided by eight, runs at 1066.7 MHz (937.5 ps). It has the function and register map of release
+1.1 cycle for cycle, and ID reads 0x474C0104 at ``LANES = 4``. Its outline, pins, partitions,
+SRAMs, H-tree and routing layers are those of release 1.0, so it takes 1.0's place in the shader
+core. :doc:`plan` gives its budgets and targets in its section on release 2.0, and
+:doc:`integration` its clock, port budgets, views and hand-off.
+
+Every level is laid out again from synthesis at the new period, as ``loader_8533``,
+``smem_8533`` and ``glu_8533``. Releases 1.0 and 1.1 are built from the same checkout and keep
+their RTL, constraints, settings and build folders.
+
+What changed
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0
+   * - Core clock
+     - 937.5 ps (1066.7 MHz), from 1066.7 ps
+   * - RTL and testbench
+     - those of release 1.1, from the patched copy in ``build/glu_eco1/src``, with 1.1's test
+       list. A further RTL change for the grade is a patch on 1.1's RTL, kept only where a path
+       in a report shows that implementation can't close it, and is listed here with that report.
+   * - Core port budgets
+     - those of release 1.0 scaled by 937.5/1066.7 and rounded up: 370 ps at the index ports,
+       414 ps at the tile ports, 453 ps at the fill port, 330 ps at the pass-through, 234.4 ps
+       at the core scan ports in functional mode. AHB-Lite and scan shift budgets as before.
+   * - Crossings and ``rst_n``
+     - bounded by 937.5 ps, from 1 ns
+   * - Partition budgets
+     - the LOADER's west edge is the top's scaled budget plus 1.0's allowance for the top's
+       buffers and wires, ``idx_ready`` holds 30 ps after the mean clock arrival, and the
+       LOADER's scan data pins have 600 ps. Every other budget, and every SMEM budget, is 1.0's.
+   * - Constraints and settings
+     - ``constraints/*_8533_*.sdc`` and ``flow/grade_8533.mk``, read when ``GRADE`` is 8533.
+       Synthesis reads the grade's functional constraints.
+   * - Layouts
+     - every level again from synthesis, on 1.0's outline, partition outlines, pins, SRAM
+       placement and H-tree script, in ``build/loader_8533``, ``build/smem_8533`` and
+       ``build/glu_8533``
+   * - Views
+     - ``views/loader_8533/``, ``views/smem_8533/`` and ``views/glu_8533/``
+   * - Sign-off configurations
+     - ``signoff/loader_8533.toml``, ``signoff/smem_8533.toml`` and ``signoff/glu_8533.toml``,
+       with the grade's limits and a ``[frozen]`` table that keeps 1.0's ports, pins, pin order
+       and outline
+   * - Software
+     - nothing changes, since the registers and ID are 1.1's
+
+Targets
+=======
+
+The targets are those of release 1.0 at the new period. The measured figures of the grade stand
+in its run records in runs/ and in the table of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Target
+     - Limit
+     - Check
+   * - Whole sign-off of every level
+     - SIGNOFF PASS at loader_8533, smem_8533 and glu_8533
+     - ``make signoff``
+   * - Setup / hold at SS and FF, both modes
+     - 0 ps, with a core period of 937.5 ps
+     - whole sign-off runs
+   * - Flat setup at SS / hold at SS and FF across both levels
+     - 0 ps
+     - flat timing of the grade
+   * - Partition port budgets at the four LOADER placements, both modes
+     - every pin within its budget
+     - port budget check of the grade
+   * - Tap spread / insertion delay / skew at SS
+     - 20 / 595 / 100 ps
+     - clock targets of the grade
+   * - Hold cells, share of cell area
+     - under 8% at each level
+     - targets script of the grade
+   * - SLVT share of cells
+     - at most 28% at each level
+     - targets script of the grade
+   * - Starting utilization on 1.0's core
+     - 58% LOADER, 52% SMEM
+     - floorplan check, targets script
+   * - Placed utilization
+     - 56% to 64% LOADER, 50% to 58% SMEM
+     - floorplan check, in CI on SMEM
+   * - Static IR drop, SRAMs at 5.69 mW
+     - 2.0% top, 1.0% each partition
+     - whole sign-off runs
+   * - Die area
+     - 89,100 to 89,460 um2, 1.0's outline
+     - whole sign-off run of glu_8533
+   * - Sustained / peak cycles per 100 tiles, latency
+     - 500 / 400 cycles, 30 cycles
+     - testbench
+   * - Scan shift through all 23 chains
+     - no mismatch or unknown
+     - scan shift of the grade
+
+Open
+====
+
+Release 2.0 is not signed off until one ``make signoff`` gives SIGNOFF PASS at loader_8533,
+smem_8533 and glu_8533 and the project's checks on the grade pass. Until then each miss stands in
+``signoff/pending`` with its figure, and a level of the grade runs with ``--release`` once the
+list names none of its items. No item of loader, smem, glu or glu_eco1 may stand there, and CI
+fails on one (:doc:`design_review`, case G1).
+
+The open items of release 1.0 also hold here. The SRAM model has typical timing views only, so
+SMEM's SRAM paths, its power and the IR drop are estimates. The DRC deck samples windows, and
+LVS traces metal and vias to the cells' pins.
+
+Rebuilding
+==========
+
+All three releases are built from one checkout. ``make layouts`` builds release 1.0, then the
+ECO of release 1.1, then the grade (``make layouts-8533``). The grade builds in its own folders
+and leaves the files of the earlier releases as they are, so a rebuild must give 1.0's DEFs,
+netlists and views byte for byte as in run R9, and 1.1's as in run C1. The run records of the
+grade name the run that checked this. ``make signoff`` signs off loader, smem, glu and glu_eco1
+with ``--release``, then the levels of the grade, and runs the project's checks on every top.
+
+To rebuild and sign off all three releases from a clean clone, with ``CI`` unset:
+
+.. code-block:: sh
+
+   make signoff
+   make handoff
+   make handoff-8533
+
+Release 1.0 alone is ``make final-glu views-glu`` and the runs of loader, smem and glu, release
+1.1 is ``make final-glu_eco1 views-glu_eco1`` on top of it, and release 2.0 is
+``make layouts-8533``, or a level at a time with targets such as ``make final-loader_8533
+views-loader_8533``. The project's checks of the grade take the suffix ``-8533`` (``make
+flat-timing-8533``, ``make targets-8533`` and the like), and ``make handoff-8533`` writes the
+grade's hand-off folder, ``build/handoff_8533``, with its manifest, once the grade's flat timing
+and clock targets have run.
