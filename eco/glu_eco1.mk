@@ -211,7 +211,10 @@ endef
 $(foreach file,$(ECO_HANDOFF_FILES),$(eval $(call eco_handoff_copy,$(file))))
 
 .PHONY: handoff-glu_eco1 eco-commit-views
+# A grade's own hand-off leaves 1.1's alone
+ifeq ($(GRADE),)
 handoff: handoff-glu_eco1
+endif
 handoff-glu_eco1: $(foreach file,$(ECO_HANDOFF_FILES),$(ECO_HANDOFF_DIR)/$(call handoff_field,$(file),1))
 	@$(PYTHON) scripts/manifest.py --root $(ECO_HANDOFF_DIR) --output $(ECO_HANDOFF_DIR)/MANIFEST --ignore $(COMMITTED_VIEWS) \
 	  $(foreach file,$(ECO_HANDOFF_FILES),'$(call handoff_manifest_entry,$(file))')

@@ -100,6 +100,7 @@ handoff: $(foreach file,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(call handoff_field,$(f
 	  $(foreach file,$(HANDOFF_FILES),'$(call handoff_manifest_entry,$(file))') $(if $(handoff_budget_slot),'$(handoff_budget_slot)')
 
 # Committed LEF and Liberty of every level, with their manifest
+# A grade's levels each get a manifest in their own folder, as release 1.1's top does.
 # The sign-off configurations compare these with a rebuild ([[rebuilt]]).
 COMMITTED_FILES := $(foreach level,$(LEVELS),$(level)$(grade_suffix)/$(TOP_$(level)).lef|$(call level_dir,$(level))/views/$(TOP_$(level)).lef|$(level)$(grade_suffix)|lef|-|views-$(level)$(grade_suffix) \
 	$(foreach corner,$(VIEW_CORNERS),$(level)$(grade_suffix)/$(TOP_$(level))_$(corner).lib|$(call level_dir,$(level))/views/$(TOP_$(level))_$(corner).lib|$(level)$(grade_suffix)|liberty|$(corner)|views-$(level)$(grade_suffix)))
@@ -107,8 +108,14 @@ COMMITTED_FILES := $(foreach level,$(LEVELS),$(level)$(grade_suffix)/$(TOP_$(lev
 handoff-commit-views: $(foreach file,$(COMMITTED_FILES),$(call handoff_field,$(file),2))
 	@$(foreach file,$(COMMITTED_FILES),mkdir -p $(dir $(COMMITTED_VIEWS)/$(call handoff_field,$(file),1)); \
 	  cp $(call handoff_field,$(file),2) $(COMMITTED_VIEWS)/$(call handoff_field,$(file),1);)
-	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS) --output $(COMMITTED_VIEWS)/MANIFEST$(grade_suffix) --ignore $(COMMITTED_VIEWS) \
+ifeq ($(GRADE),)
+	@$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS) --output $(COMMITTED_VIEWS)/MANIFEST --ignore $(COMMITTED_VIEWS) \
 	  $(foreach file,$(COMMITTED_FILES),'$(call handoff_manifest_entry,$(file))')
+else
+	@$(foreach level,$(LEVELS),$(PYTHON) scripts/manifest.py --root $(COMMITTED_VIEWS)/$(level)$(grade_suffix) \
+	  --output $(COMMITTED_VIEWS)/$(level)$(grade_suffix)/MANIFEST --ignore $(COMMITTED_VIEWS) \
+	  $(foreach file,$(filter $(level)$(grade_suffix)/%,$(COMMITTED_FILES)),'$(patsubst $(level)$(grade_suffix)/%,%,$(call handoff_manifest_entry,$(file)))');)
+endif
 
 # Excerpts of the flat timing and H-tree reports for the run records
 EXCERPT_DIR ?= runs/handoff$(grade_suffix)
