@@ -10,37 +10,63 @@ SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets s
 	run-loader_8533 run-smem_8533 run-glu_8533 flat-timing-8533 clock-targets-8533 targets-8533 scan-shift-8533 \
 	port-budgets-8533
 
-.PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS)) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
-# GDS and hand-off views of every level, release 1.0 first, then its ECO and the 8533 grade
-# The top reads the partitions' final views, so they are built first.
+# GDS and hand-off views of every level: 1.0's partitions first, then 1.0's top with its ECO
+# beside the 8533 grade, as far as make -j allows
+# The top reads the partitions' final views, and the grade reads 1.0's outline and 1.1's RTL.
+make_here = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: layouts-glu layouts-after-partitions
 layouts:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-loader views-loader final-smem views-smem
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu views-glu
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final-glu_eco1 views-glu_eco1
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layouts-8533
+	$(make_here) final-loader views-loader final-smem views-smem eco-sources
+	$(make_here) layouts-after-partitions
+
+layouts-after-partitions: layouts-glu layouts-8533
+
+layouts-glu:
+	$(make_here) final-glu views-glu
+	$(make_here) final-glu_eco1 views-glu_eco1
 
 # Build every level, then run each step, also after a failure, and count them
-# The partitions' whole runs go first, because the top's run needs their verdicts. Each writes
-# its report into build/signoff/LEVEL, where the top's run finds it.
+# SIGNOFF_LANES steps run side by side. A top's whole run reads its partitions' verdicts, which
+# each whole run writes into build/signoff/LEVEL, so it waits for them; the tops' runs go one
+# after another, since each takes most of the memory.
+SIGNOFF_LANES ?= 1
+signoff_step_dir = $(SIGNOFF_DIR)/steps
+
+signoff-step-run-glu: signoff-step-run-loader signoff-step-run-smem
+signoff-step-run-glu_eco1: signoff-step-run-loader signoff-step-run-smem signoff-step-run-glu
+signoff-step-run-glu_8533: signoff-step-run-loader_8533 signoff-step-run-smem_8533 signoff-step-run-glu_eco1
+
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
+	@mkdir -p $(signoff_step_dir)
+	@echo "signoff: $* started"
+	@start=$$(date +%s); \
+	if $(make_here) signoff-$* > $(SIGNOFF_DIR)/$*.log 2>&1; then \
+	  echo passed > $(signoff_step_dir)/$*; echo "signoff: $* passed after $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo failed > $(signoff_step_dir)/$*; echo "signoff: $* failed after $$(( $$(date +%s) - start )) s"; \
+	  tail -5 $(SIGNOFF_DIR)/$*.log; \
+	fi
+
 signoff: layouts
 	@mkdir -p $(SIGNOFF_DIR)
+	@rm -rf $(signoff_step_dir)
+	@$(make_here) -j $(SIGNOFF_LANES) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step started"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-$$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step failed"; tail -5 $(SIGNOFF_DIR)/$$step.log; \
-	  fi; \
+	  if [ "$$(cat $(signoff_step_dir)/$$step 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step did not pass"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF_DIR)/summary; \
 	test $$failed -eq 0
 
 # Whole run of one level
 # Released levels run with --release, which allows nothing open and compares the figures with
-# runs/signoff.csv. A level of the 8533 grade does too once the pending list names none of its
-# items; SIGNOFF_FLAGS adds options such as --record. The ECO's configuration and the grade's
+# runs/signoff.csv. A level of the 8533 grade does too once its figures are recorded and the
+# pending list names none of its items, and records them while none are; SIGNOFF_FLAGS adds
+# options. The ECO's configuration and the grade's
 # read the patched copy of the RTL and testbench.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-run-,$(LEVELS) glu_eco1): signoff-run-%:
@@ -49,6 +75,8 @@ $(addprefix signoff-run-,$(LEVELS) glu_eco1): signoff-run-%:
 $(addprefix signoff-run-,$(addsuffix _8533,$(LEVELS))): signoff-run-%:
 	@flags="$(SIGNOFF_FLAGS)"; \
 	if grep -q '^$*:' signoff/pending; then echo "signoff: $* has open items, so it runs without --release"; \
+	elif ! grep -q '^$*,' runs/signoff.csv; then echo "signoff: $* has no recorded figures yet, so it records them"; \
+	  flags="--record $$flags"; \
 	else flags="--release $$flags"; fi; \
 	echo "$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags"; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags

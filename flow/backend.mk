@@ -28,8 +28,9 @@ SETUP_MARGIN ?= 10
 HOLD_MARGIN  ?= 15
 ECO_HOLD_MARGIN ?= 5
 
-# Hold margin of a level, where it differs from the common one
+# Hold and setup margins of a level, where they differ from the common ones
 hold_margin = $(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))
+setup_margin = $(or $(SETUP_MARGIN_$(1)),$(SETUP_MARGIN))
 
 # Global routing capacity held back on each layer, from the congestion of the first route
 # LOADER routes at the platform's 0.25 with its tightest gcells at 93%. In SMEM only M5 and M6
@@ -54,7 +55,7 @@ LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_LAYERS SETUP_MARGIN FILL_CELLS ROUTE_SLACK_LIMIT
 
-backend_settings = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(call hold_margin,$(1)) \
+backend_settings = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_LAYERS) $(call setup_margin,$(1)) $(call hold_margin,$(1)) \
 	$(ROUTE_SLACK_LIMIT) $(LAYER_ADJUST_$(1)) $(FILL_CELLS) $(CORNER_LIBS_ff) $(call corner_macro_libs,$(1),ff)
 
 # Run one stage of a level at the slow and fast corners, or at the corners given
@@ -63,7 +64,8 @@ define backend_stage
 	@mkdir -p $(call level_dir,$(1))/logs
 	@echo "flow: $(1) $(3)"
 	@start=$$(date +%s); \
-	$(call level_env,$(1)) $(call corner_env,$(1),$(or $(4),ss ff)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_$(1))" HOLD_MARGIN=$(call hold_margin,$(1)) $(5) \
+	$(call level_env,$(1)) $(call corner_env,$(1),$(or $(4),ss ff)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_$(1))" HOLD_MARGIN=$(call hold_margin,$(1)) \
+	  SETUP_MARGIN=$(call setup_margin,$(1)) $(5) \
 	  $(call pnr_run,$(FLOW_DIR)/$(2),$(call level_dir,$(1))/logs/$(3).log) \
 	  || { tail -20 $(call level_dir,$(1))/logs/$(3).log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(call level_dir,$(1))/logs/$(3).time

@@ -16,3 +16,10 @@ SYNTH_SDC_glu    := $(SDC_FUNC_glu)
 SDC_shift_loader := constraints/loader_8533_shift.sdc
 SDC_shift_glu    := constraints/glu_8533_shift.sdc
 
+
+# Setup margin of the top's repair
+# The top repairs setup on its global routes alone, and the detailed routes and the hold trim
+# took the TILES counter path (stat_tile_q, clocked from a LOADER's tap 63 ps after the south
+# strip's counter, to tile_count) to -1.0 ps on the final layout of the first run. Repair keeps
+# 25 ps in hand at the top.
+SETUP_MARGIN_glu := 25

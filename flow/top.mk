@@ -39,7 +39,7 @@ define top_stage
 	@echo "flow: glu $(2)"
 	@start=$$(date +%s); \
 	$(call level_env,glu) $(call corner_env,glu,$(TOP_CORNERS)) GLU_TEST_FREE=1 LAYER_ADJUST="$(LAYER_ADJUST_glu)" \
-	  HOLD_MARGIN=$(call hold_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" \
+	  HOLD_MARGIN=$(call hold_margin,glu) SETUP_MARGIN=$(call setup_margin,glu) HOLD_CELLS="$(HOLD_CELLS_glu)" \
 	  TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN_glu) ROUTED_STAGE=9_trim \
 	  $(if $(3),,PARTITION_BUDGETS="$(PARTITION_BUDGETS_glu)") $(call pnr_run,$(FLOW_DIR)/$(1),$(call level_dir,glu)/logs/$(2).log) \
 	  || { tail -20 $(call level_dir,glu)/logs/$(2).log; exit 1; }; \

@@ -112,6 +112,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 
+# cfg_enable leaves a register of the top no earlier than 20 ps after the mean arrival in both modes
+[[timing.port]]
+name = "cfg_enable"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
