@@ -10,7 +10,7 @@ $(foreach level,$(DRC_LEVELS),$(eval DRC_JOBS_$(level) ?= $(DRC_JOBS)))
 
 # Each draw of windows is a run of its own. Its log, exit status and resource use stand beside
 # its folder, because the run empties that folder first.
-drc_run = $(DRC_DIR)/$(1)/seed$(2)
+drc_run = $(DRC_DIR)/$(1)$(grade_suffix)/seed$(2)
 
 .PHONY: drc-seeds drc-coverage drc-coverage-selftest $(addprefix drc-runs-,$(DRC_LEVELS))
 
@@ -28,12 +28,12 @@ $(foreach level,$(DRC_LEVELS),$(eval drc-runs-$(level): $(foreach seed,$(DRC_SEE
 define drc_seed_rule
 .PHONY: drc-run-$(1)-$(2)
 drc-run-$(1)-$(2):
-	@mkdir -p $(DRC_DIR)/$(1)
+	@mkdir -p $(DRC_DIR)/$(1)$(grade_suffix)
 	@rm -f $(call drc_run,$(1),$(2)).status
 	@echo "drc: $(1) seed $(2) started, $(DRC_JOBS_$(1)) jobs"
 	@start=$$$$(date +%s); status=0; \
 	/usr/bin/time -v -o $(call drc_run,$(1),$(2)).time \
-	  $(SIGNOFF) run signoff/$(1).toml --only drc --seed $(2) --out $(call drc_run,$(1),$(2)) -j $(DRC_JOBS_$(1)) \
+	  $(SIGNOFF) run signoff/$(1)$(grade_suffix).toml --only drc --seed $(2) --out $(call drc_run,$(1),$(2)) -j $(DRC_JOBS_$(1)) \
 	  > $(call drc_run,$(1),$(2)).log 2>&1 || status=$$$$?; \
 	echo $$$$status > $(call drc_run,$(1),$(2)).status; \
 	echo "drc: $(1) seed $(2) exit $$$$status after $$$$(( $$$$(date +%s) - start )) s, $$$$(tail -1 $(call drc_run,$(1),$(2)).log)"
@@ -44,7 +44,7 @@ $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_seed
 DRC_TABLE ?= $(DRC_DIR)/drc_seeds.rst
 
 drc-coverage:
-	@python3 scripts/drc_coverage.py --levels "$(DRC_LEVELS)" --seeds "$(DRC_SEEDS)" --whole $(SIGNOFF_DIR) \
+	@python3 scripts/drc_coverage.py --levels "$(addsuffix $(grade_suffix),$(DRC_LEVELS))" --seeds "$(DRC_SEEDS)" --whole $(BUILD)/signoff \
 	  --jobs $(DRC_JOBS) --table $(DRC_TABLE) $(DRC_DIR)
 
 # Show that a marker, a failed run and a missing report each fail, on copies of one real draw
