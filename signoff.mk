@@ -1,14 +1,14 @@
 # Sign-off of every level
 
 SIGNOFF_DIR   := $(BUILD)/signoff$(grade_suffix)
-SIGNOFF_STEPS := run-loader run-smem run-glu flat-timing clock-targets targets scan-shift port-budgets \
+SIGNOFF_STEPS := run-loader run-smem run-loader_8533 run-smem_8533 run-glu run-glu_eco1 run-glu_8533 \
+	flat-timing clock-targets targets scan-shift port-budgets \
 	mutant-compare flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest \
 	port-budgets-selftest mutant-compare-selftest \
-	run-glu_eco1 flat-timing-glu_eco1 clock-targets-glu_eco1 targets-glu_eco1 scan-shift-glu_eco1 \
+	flat-timing-glu_eco1 clock-targets-glu_eco1 targets-glu_eco1 scan-shift-glu_eco1 \
 	port-budgets-glu_eco1 xcheck xcheck-glu_eco1 flat-timing-selftest-glu_eco1 clock-targets-selftest-glu_eco1 \
 	targets-selftest-glu_eco1 port-budgets-selftest-glu_eco1 eco-equiv-selftest eco-points-selftest pending \
-	run-loader_8533 run-smem_8533 run-glu_8533 flat-timing-8533 clock-targets-8533 targets-8533 scan-shift-8533 \
-	port-budgets-8533
+	flat-timing-8533 clock-targets-8533 targets-8533 scan-shift-8533 port-budgets-8533
 
 .PHONY: signoff layouts $(addprefix signoff-,$(SIGNOFF_STEPS)) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -30,14 +30,14 @@ layouts-glu:
 
 # Build every level, then run each step, also after a failure, and count them
 # SIGNOFF_LANES steps run side by side. A top's whole run reads its partitions' verdicts, which
-# each whole run writes into build/signoff/LEVEL, so it waits for them; the tops' runs go one
-# after another, since each takes most of the memory.
+# each whole run writes into build/signoff/LEVEL, so it waits for them. Release 1.0's top goes
+# first, alone, and the other two tops may then run side by side.
 SIGNOFF_LANES ?= 1
 signoff_step_dir = $(SIGNOFF_DIR)/steps
 
 signoff-step-run-glu: signoff-step-run-loader signoff-step-run-smem
 signoff-step-run-glu_eco1: signoff-step-run-loader signoff-step-run-smem signoff-step-run-glu
-signoff-step-run-glu_8533: signoff-step-run-loader_8533 signoff-step-run-smem_8533 signoff-step-run-glu_eco1
+signoff-step-run-glu_8533: signoff-step-run-loader_8533 signoff-step-run-smem_8533 signoff-step-run-glu
 
 $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 	@mkdir -p $(signoff_step_dir)

@@ -258,7 +258,8 @@ and the two below were fixed in the plan.
      - ``make signoff``, whose whole runs of the released levels carry
        ``--release``. The CI steps ``pending`` (no row of a released level)
        and ``pending-selftest``, which adds a row ``glu:slack`` for 2 ps of
-       hold lost at FF and is seen to fail on it.
+       hold lost at FF and is seen to fail on it; run R10 shows ``make
+       ci-step-pending`` failing on that row in ``signoff/pending`` itself.
    * - G2
      - Growth was measured against the cell limit of synthesis (SMEM
        synthesized 34,087 cells in release 1.0, against 60,000), but the
@@ -273,10 +274,10 @@ and the two below were fixed in the plan.
        starting utilization (58% LOADER, 52% SMEM on the core of release
        1.0) stays a target, and the floorplan check's window holds the placed
        design.
-     - First synthesis and placement of the grade's levels, with their
-       utilization, in a run record of the grade. The floorplan check on the
+     - Run P2: starting utilization 58.3% and 52.7% on 1.0's core, placed
+       61.6% and 53.6%, inside the windows. The floorplan check on the
        grade's placed SMEM in CI (``floorplan-smem-8533``). The targets script
-       on the grade's final layouts.
+       on the grade's final layouts (run R10).
 
 The pass also checked and found sound the scaled core port budgets, all
 rounded the tighter way (370, 414, 453 and 330 ps leave 539.5 ps for the index
@@ -291,3 +292,7 @@ output, 50 ps setup and 157 ps minimum period, the IR drop with SRAMs at
 5.69 mW (about 1.65% of 2.0% at the top and 0.60% of 1.0% in SMEM), the cell
 limits, each limit of the grade binding the right mode and level, and releases
 1.0 and 1.1 in their own build folders.
+
+The grade needed no RTL change: its RTL is release 1.1's as patched, and no
+path in the placement, route or sign-off reports of runs P2 and R10 missed the
+period in a way that implementation could not close.

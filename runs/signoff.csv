@@ -52,6 +52,23 @@ loader,setup_slack_ns,0.038485
 loader,synth_cells,15206
 loader,timed_endpoints,23766
 loader,wire_length_um,149303
+loader_8533,bench_cycles_per_100_tiles,336.3
+loader_8533,bench_latency_cycles,29
+loader_8533,bench_peak_cycles_per_100_tiles,400
+loader_8533,bench_window_end_ns,3472
+loader_8533,bench_window_start_ns,1070.7
+loader_8533,cell_area_um2,3648.82
+loader_8533,core_area_um2,5456.13
+loader_8533,die_area_um2,5617.38
+loader_8533,excepted_endpoints,0
+loader_8533,exceptions,4
+loader_8533,hold_slack_ns,0.010823
+loader_8533,period_ns,0.9375
+loader_8533,power_mw,4.849
+loader_8533,setup_slack_ns,0.039574
+loader_8533,synth_cells,15232
+loader_8533,timed_endpoints,23766
+loader_8533,wire_length_um,152665
 smem,bench_cycles_per_100_tiles,334.6
 smem,bench_latency_cycles,29
 smem,bench_peak_cycles_per_100_tiles,400
@@ -69,3 +86,20 @@ smem,setup_slack_ns,0.102564
 smem,synth_cells,34087
 smem,timed_endpoints,30606
 smem,wire_length_um,850055
+smem_8533,bench_cycles_per_100_tiles,336.3
+smem_8533,bench_latency_cycles,29
+smem_8533,bench_peak_cycles_per_100_tiles,400
+smem_8533,bench_window_end_ns,3472
+smem_8533,bench_window_start_ns,1070.7
+smem_8533,cell_area_um2,6205.06
+smem_8533,core_area_um2,53538.4
+smem_8533,die_area_um2,54083
+smem_8533,excepted_endpoints,0
+smem_8533,exceptions,4
+smem_8533,hold_slack_ns,0.011365
+smem_8533,period_ns,0.9375
+smem_8533,power_mw,161.322
+smem_8533,setup_slack_ns,0.048181
+smem_8533,synth_cells,33917
+smem_8533,timed_endpoints,30606
+smem_8533,wire_length_um,850133

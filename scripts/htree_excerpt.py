@@ -1,5 +1,6 @@
 # Summary of the H-tree report for the run records
 
+import os
 import sys
 rpt = open(sys.argv[1]).read().split('\n')
 out = sys.argv[2]
@@ -31,7 +32,8 @@ for line in wire[2:]:
         counts[parts[1]] = counts.get(parts[1], 0) + 1
 with open(out, 'w') as f:
     f.write("H-tree of glu on the final layout: summary of the H-tree report of make handoff\n")
-    f.write("(scripts/htree_report.tcl on build/glu/10_final.odb with its extracted parasitics, functional mode)\n\n")
+    database = os.path.join(os.path.dirname(os.path.dirname(sys.argv[1])), "10_final.odb")
+    f.write(f"(scripts/htree_report.tcl on {database} with its extracted parasitics, functional mode)\n\n")
     for line in section('Summary'):
         f.write(line + '\n')
     f.write('\n')
