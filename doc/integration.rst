@@ -1321,8 +1321,9 @@ release 2.0.
 arrival, which a register of the top's south strip gives. ``idx_ready`` now holds 30 ps after the LOADER's mean clock arrival, so the top
 puts no hold cells between it and the ``idxN_ready`` port. The port budget
 check measures every partition budget of the grade at the four LOADER
-placements on its final layouts, and the run records of the grade give the
-margins.
+placements on its final layouts. On the top of run R10 every pin held its
+budget in both modes at SS and FF, with 43.9 ps to spare in setup (tile outputs
+of ``u_loader2``) and 18.1 ps in hold (its request outputs), run B4.
 
 Views and hand-off of the grade
 -------------------------------

@@ -107,14 +107,36 @@ in its run records in runs/ and in the table of runs.
      - no mismatch or unknown
      - scan shift of the grade
 
+Results
+=======
+
+The grade closed at 937.5 ps without an RTL change (runs P2, B4 and R10). Synthesis and
+timing-driven placement at the new period closed every path inside the partitions, with SLVT at
+about 4% of the cells at each level against 28%. The LOADER's budgets at the west edge were
+re-split so that ``idx_ready`` holds 30 ps after the mean clock arrival and the top needs no hold
+cells ahead of that port, and the top's repair keeps 25 ps of setup in hand. On the final
+layouts the flat timing of the block reads +32.5 ps setup at SS and +11.1 ps hold at FF, the
+H-tree's taps lie within 7.6 ps with 414.1 ps of insertion and 80.4 ps of skew, the partition
+budgets hold at all four LOADER placements, and the hold cells take 6.76%, 2.34% and 7.34% of
+the cell area of LOADER, SMEM and the top. The README's table gives every figure beside 1.0's.
+
 Open
 ====
 
-Release 2.0 is not signed off until one ``make signoff`` gives SIGNOFF PASS at loader_8533,
-smem_8533 and glu_8533 and the project's checks on the grade pass. Until then each miss stands in
-``signoff/pending`` with its figure, and a level of the grade runs with ``--release`` once the
-list names none of its items. No item of loader, smem, glu or glu_eco1 may stand there, and CI
-fails on one (:doc:`design_review`, case G1).
+Release 2.0 is not signed off. ``signoff/pending`` lists what stands open:
+
+- ``smem_8533:electrical``: three of SMEM's inputs (``fill_data[277]``, ``fill_data[308]``,
+  ``req0_valid[2]``) meet logic with no buffer between, because repair on the global routes
+  rebuilt the cones behind them and took out their port buffers. Every other check of SMEM's
+  whole run passes. Buffering them in the partitions' ECO stage mended SMEM, but the top laid out
+  again on SMEM's new views did not finish its detailed route (700 to 830 shorts on M7), and the
+  change was taken back (run R10).
+- ``glu_8533:levels``: the top's run needs SIGNOFF PASS from SMEM.
+- ``drc_seeds_8533``: the DRC draws of four further seeds on the grade's layouts were not run.
+
+No clean-clone ``make signoff`` of the final commit was run. The clean-clone run of commit
+89d353c rebuilt all three releases, 1.0 and 1.1 byte for byte as in run R9 and the grade byte
+for byte as its working build, and passed every step that it ran (run R10).
 
 The open items of release 1.0 also hold here. The SRAM model has typical timing views only, so
 SMEM's SRAM paths, its power and the IR drop are estimates. The DRC deck samples windows, and
@@ -128,7 +150,8 @@ ECO of release 1.1, then the grade (``make layouts-8533``). The grade builds in 
 and leaves the files of the earlier releases as they are, so a rebuild must give 1.0's DEFs,
 netlists and views byte for byte as in run R9, and 1.1's as in run C1. The run records of the
 grade name the run that checked this. ``make signoff`` signs off loader, smem, glu and glu_eco1
-with ``--release``, then the levels of the grade, and runs the project's checks on every top.
+with ``--release``, then the levels of the grade, and runs the project's checks on every top;
+``SIGNOFF_LANES=3`` runs its steps side by side.
 
 To rebuild and sign off all three releases from a clean clone, with ``CI`` unset:
 

@@ -117,25 +117,35 @@ Sign-off
      - 161.3 (1.0: 142.2)
 
 SMEM's repair on the global routes had rebuilt the cones behind those three inputs and taken out
-their port buffers. The partitions' ECO stage (``flow/eco.tcl``) now puts a buffer at every input
-that meets logic with no buffer or inverter between, and runs when it finds one even with no
-limit violated (commit 61fdaff). On the routed SMEM it added the three buffers, 52 cells with the
-hold repair around them, and routed 136 nets again with no violation; SMEM then read +42.0 ps
-setup and +14.6 ps hold in the flow (layout d). 1.0's partitions and the grade's LOADER have no
-such input, so their ECO stage saves the same layout as before.
+their port buffers. A fix was tried and taken back (layout d, commit 61fdaff, reverted by
+fe3f0c8): the partitions' ECO stage put a buffer at every input that met logic with no buffer or
+inverter between. On the routed SMEM it added the three buffers, 52 cells with the hold repair
+around them, and routed 136 nets again with no violation; SMEM then read +42.0 ps setup and
++14.6 ps hold in the flow, and its LEF stayed the same. The top, laid out again on SMEM's new
+timing views, did not route: the first detailed route stayed between 700 and 830 violations,
+822 of them shorts on M7, from its 7th to its 10th iteration, after 46 minutes, where layout c's
+had fallen to 28 in its 9th. Two runs, at four and six threads, went the same way. The cause on
+M7 was not found (the router writes its violation report only at the end of a call), so the
+buffers were taken back and the three inputs stand in ``signoff/pending`` as
+``smem_8533:electrical``, with the top's ``levels`` item that follows from it.
 
-Clean-clone run of layout c
----------------------------
+Clean-clone runs
+----------------
 
-``make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4`` on a clean clone of commit 89d353c, with an
-empty build folder and ``CI`` unset, rebuilt every level of the three releases in about 25
-minutes, 1.0's top and ECO beside the grade. Its 52 files of 1.0 and 1.1 (final DEFs, netlists
-and parasitics of loader, smem, glu and glu_eco1, and their sixteen views) equal, byte for byte,
-those built at the start of this work with the flow of commit b792572, whose views equal the
-committed ones of run R9. So neither the grade's build folders (``level_dir``) nor the dropped
-congestion markers of the first route changed a result of 1.0 or 1.1. The grade's 36 files
-(DEFs, netlists and views of its three levels) equal those of the working build, so the grade
-rebuilds byte for byte too. Of its steps, the whole run of loader (``--release``) and all 26
-project checks and selftests that had run passed. The run was stopped after 64 minutes, once
-SMEM's miss above was known, since its grade part would have signed off layout c; run R11 is the
-clean-clone run of the release commit.
+``make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4`` on a clean clone of commit 89d353c (layout c),
+with an empty build folder and ``CI`` unset, rebuilt every level of the three releases in about
+25 minutes, 1.0's top and ECO beside the grade. Its 52 files of 1.0 and 1.1 (final DEFs,
+netlists and parasitics of loader, smem, glu and glu_eco1, and their sixteen views) equal, byte
+for byte, those built at the start of this work with the flow of commit b792572, whose views
+equal the committed ones of run R9. So neither the grade's build folders (``level_dir``) nor the
+dropped congestion markers of the first route changed a result of 1.0 or 1.1. The grade's 36
+files (DEFs, netlists and views of its three levels) equal those of the working build, so the
+grade rebuilds byte for byte too. Of its steps, the whole run of loader passed under
+``--release`` (2,037 s), and every project check and selftest that ran passed, those of the
+grade included (flat timing, clock targets, targets, scan shift and port budgets on layout c).
+The whole runs of smem, loader_8533 and smem_8533 were stopped once SMEM's miss above
+was known, and glu's then failed for want of smem's report; the run is not a release run.
+
+A second clean-clone run, of commit fb9d19c (layout d), stopped when its top's detailed route
+was stopped after 46 minutes without converging. No clean-clone ``make signoff`` of the
+final commit was run: at about two and a half hours, it did not fit in the time left.

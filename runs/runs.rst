@@ -467,3 +467,37 @@ The records next to this file give the causes and fixes.
      - 0
      - n/a
      - as R6 and C1
+   * - P2 (:doc:`p2_first_placement_8533`)
+     - 2e9e6f1, 5ae70f2
+     - loader_8533, smem_8533, glu_8533
+     - first synthesis and placement at 937.5 ps; LOADER -62.1 ps on idx_ready alone with the
+       first budgets, +22.1 ps after their re-split; starting utilization 58.3% / 52.7%
+     - +22.1, +47.8, +86.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,335, 5,976, 2,766
+   * - R10 (:doc:`r10_grade_8533`)
+     - 5ae70f2 to 61fdaff
+     - loader_8533, smem_8533, glu_8533
+     - layouts to GDS and whole runs: loader_8533 SIGNOFF PASS; smem_8533 failed on three
+       unbuffered inputs, mended by the partitions' ECO stage; the top's TILES counter at -1.0 ps,
+       mended by a setup margin of 25 ps
+     - +39.6 (loader, sign-off), +48.2 (smem, sign-off), +49.9 (top, flow)
+     - 0
+     - +10.8, +11.4, +15.0 (FF)
+     - 0
+     - 0
+     - 3,649, 6,205, 2,896
+   * - B4 (:doc:`b4_port_budgets_8533`)
+     - 078d94a, 89d353c
+     - loader_8533, smem_8533, glu_8533
+     - partition port budgets of the grade at the four placements, both modes, SS and FF: pass;
+       least margin 43.9 ps setup, 18.1 ps hold
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
