@@ -1924,13 +1924,16 @@ placement's only miss was ``idx_ready``, whose budgets left 44.5 ps for a
 only where a path needed it, so each level spent about 4 points of its 28%
 SLVT budget (LOADER 3.8%, SMEM 3.6%, top 4.7%), mostly on the LOADER's
 request compaction, SMEM's return lanes and the top's station and enable
-wires. Two settings of the grade, each named in ``flow/grade_8533.mk`` with
-its reason, finished the closure. The top's repair keeps 25 ps of setup in
-hand, because detailed routing and the hold trim took the TILES counter path,
+wires. One setting of the grade, named in ``flow/grade_8533.mk`` with its
+reason, finished the closure: the top's repair keeps 25 ps of setup in hand,
+because detailed routing and the hold trim took the TILES counter path,
 launched from registers on a LOADER's tap 63 ps after the counter's clock, to
--1.0 ps with 10 ps. The partitions' ECO stage buffers an input that repair left
-meeting logic directly, as it did at three of SMEM's inputs. No RTL change was
-needed, so the grade's RTL is release 1.1's. Hold was closed where it arises:
+-1.0 ps with 10 ps. No RTL change was needed, so the grade's RTL is release
+1.1's. One item stays open: repair on SMEM's global routes took out the port
+buffers of three inputs, which sign-off's electrical check wants. Buffering
+them again in the ECO stage mended SMEM, but the top laid out on SMEM's new
+views did not finish its detailed route, so the change was taken back and the
+item stands in ``signoff/pending`` (run R10). Hold was closed where it arises:
 the LOADER holds ``idx_ready`` so that the top needs no hold cells ahead of
 that port, and the top's hold cells came to 7.34% of its cell area against
 7.70% in release 1.0.
