@@ -129,6 +129,20 @@ M7 was not found (the router writes its violation report only at the end of a ca
 buffers were taken back and the three inputs stand in ``signoff/pending`` as
 ``smem_8533:electrical``, with the top's ``levels`` item that follows from it.
 
+Case G1
+-------
+
+With a row ``glu:slack    2 ps of hold lost at FF after a change made for the 8533 grade`` added
+to ``signoff/pending``, the CI step failed, and passed again once the row was taken out::
+
+    $ make ci-step-pending
+    pending: signoff/pending against the released levels loader smem glu glu_eco1
+    FAIL pending: glu:slack names released level glu
+    pending: 1 rows, 1 faults
+    make: *** [ci.mk:169: pending] Error 1
+
+``pending-selftest`` makes the same check on a copy of the list in every CI run.
+
 Clean-clone runs
 ----------------
 
