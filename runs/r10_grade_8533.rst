@@ -112,7 +112,8 @@ Sign-off
    * - smem_8533 (layout c)
      - SIGNOFF FAIL on ``electrical`` alone (29 other checks passed): ``port_buffers``, three
        inputs meet logic with no buffer between (``fill_data[277]``, ``fill_data[308]``,
-       ``req0_valid[2]``)
+       ``req0_valid[2]``); run again with the item in ``signoff/pending``, SIGNOFF OPEN on it
+       alone
      - +48.2 / +11.4
      - 161.3 (1.0: 142.2)
 
