@@ -116,6 +116,11 @@ Sign-off
        alone
      - +48.2 / +11.4
      - 161.3 (1.0: 142.2)
+   * - glu_8533 (layout c)
+     - SIGNOFF OPEN on ``levels`` alone (30 checks passed): SMEM's run is not a pass; IR drop
+       1.23% of 2.0%, DRC 0, die 89,281 um2
+     - +52.6 / +12.8
+     - 39.7 for the top with its four LOADERs; SMEM, whose run is open, not counted
 
 SMEM's repair on the global routes had rebuilt the cones behind those three inputs and taken out
 their port buffers. A fix was tried and taken back (layout d, commit 61fdaff, reverted by

@@ -3,7 +3,7 @@
 The gather-load unit (GLU) serves one shader core of an inference GPU. It takes vectors of 16
 row indices from the operand collector, reads each distinct row once from a 64 KB banked shared
 memory, and sends each tensor core a 16-row tile as four 512-bit beats, row-major or transposed by
-8x8 BF16 blocks. It is built in ASAP7 for a core clock of 937.5 MHz as the top level `glu` with
+8x8 BF16 blocks. It is built in ASAP7 for a core clock of 937.5 MHz (release 2.0: 1066.7 MHz) as the top level `glu` with
 four hardened LOADER partitions (`glu_loader`) and one SMEM partition (`glu_smem`, 16 SRAMs of
 256 x 128 bits).
 
@@ -13,7 +13,7 @@ This is release 1.0 ([doc/release.rst](doc/release.rst)). `make signoff` on a cl
 commit 280929e rebuilt every level to GDS and gave SIGNOFF PASS in the whole runs of loader, smem
 and glu (run R6), and all 15 of its steps passed (the three whole runs, six project checks
 and six selftests), the partition port budget check among them: every partition pin holds its
-budget at the four LOADER placements (run B2). `signoff/pending` lists nothing, and `signoff run
+budget at the four LOADER placements (run B2). `signoff/pending` lists no item of 1.0, and `signoff run
 --release` on R6's build against its recorded figures gave SIGNOFF PASS at every level (run R7).
 The same `make signoff` on a clean clone of the release commit 4f1512d rebuilt the same DEFs,
 netlists and views byte for byte, passed its 15 steps with each level's figures equal to R6's
@@ -29,33 +29,56 @@ C1. The whole run's DRC draw and four further draws found no marker beyond the s
 reached all 308 of the ECO's windows, 276 of them wholly (run C2). `make signoff SIGNOFF_FLAGS=--release`
 on a clean clone of commit 33cebe1 rebuilt both releases and passed all 27 steps in 5,789 s, with
 SIGNOFF PASS at loader, smem, glu and glu_eco1; 1.0's DEFs, netlists and views came out byte for
-byte as in R6 and R8, and 1.1's as in C1 (run R9). `signoff/pending` lists nothing.
+byte as in R6 and R8, and 1.1's as in C1 (run R9). `signoff/pending` lists no item of 1.1, and CI
+fails on one (case G1).
 
 ![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, the 227 nets routed again and the 15 whose wiring was taken out with their cells, 242 in all (run C3)](doc/eco_glu_eco1.png)
 
+Release 2.0 ([doc/release_2_0.rst](doc/release_2_0.rst)) is the same block for the memory
+system's 8533 MT/s grade, with its core clock at 1066.7 MHz (937.5 ps): release 1.1's RTL and
+function on release 1.0's outline, partitions, SRAMs, pins and H-tree, laid out again from
+synthesis as `loader_8533`, `smem_8533` and `glu_8533` (runs P2, B4 and R10). No RTL change was
+needed. The flow closes every level at 937.5 ps, and flat timing across the
+levels reads +32.5 ps setup at SS and +11.1 ps hold at FF. loader_8533 gave SIGNOFF PASS (+39.6 /
++10.8 ps), and glu_8533 passed 30 checks (+52.6 / +12.8 ps). **Release 2.0 is not signed off**: three of SMEM's inputs meet logic with no port
+buffer, which sign-off's electrical check fails (`smem_8533:electrical`, every other SMEM check
+passes), and the top's run, which needs SMEM's pass, stands open with it (`glu_8533:levels`);
+the DRC draws of further seeds were not run on 2.0. `signoff/pending` lists these three items
+with their causes. No clean-clone `make signoff` of the final commit was run; a clean-clone run
+of commit 89d353c rebuilt all three releases, 1.0 and 1.1 byte for byte as in R9 and 2.0 byte for
+byte as the working build, and passed every step that it ran (run R10).
+
+![Release 2.0's top, from `make pictures-8533` on the final layout of run R10 (commit 89d353c): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
+
 ## Targets and results
 
-| Target | Limit | Measured | Run and commit |
-|---|---|---|---|
-| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6, 280929e |
-| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 |
-| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 |
-| Coverage, lines and branches | 90% | 100% at every level | R6 whole runs |
-| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 whole runs |
-| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 |
-| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 |
-| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 |
-| Insertion delay at SS | 595 ps | 438.0 ps | `make clock-targets`, R6 |
-| Skew across the block at SS | 100 ps | 78.8 ps | `make clock-targets`, R6 |
-| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 |
-| DRC and LVS | no error beyond a stock block's | pass at every level | R6 |
-| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%** on the layouts of R6; no marker | `make drc-seeds`, D2, 280929e |
-| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 |
-| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 |
-| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 |
-| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 |
-| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) |
-| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 |
+Release 1.0 at 937.5 MHz (1,066.7 ps), on the layouts of run R6 (commit 280929e); release 2.0 at
+1066.7 MHz (937.5 ps), on the layouts of run R10 (layout c, commit 89d353c, rebuilt byte for byte
+by its clean-clone run).
+
+| Target | Limit | 1.0 | Run | 2.0 | Run |
+|---|---|---|---|---|---|
+| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6 | 336.3 | loader_8533 whole run, R10 |
+| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 | 400.0 | R10 |
+| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 | 29 | R10 |
+| Coverage, lines and branches | 90% | 100% at every level | R6 | 100% (1.1's RTL, also at loader_8533) | C1, R10 |
+| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 | loader_8533 100% / 90%; 1.1's RTL as glu_eco1 | R10, C1 |
+| Whole sign-off | SIGNOFF PASS | PASS at loader, smem, glu (and glu_eco1 for 1.1) | R6, R9 | loader_8533 PASS; smem_8533 open on 3 unbuffered inputs; glu_8533 open on `levels` alone (30 checks pass) | R10 |
+| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 | loader +39.6 / +10.8, smem +48.2 / +11.4, glu +52.6 / +12.8 ps | R10 |
+| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 | +32.5 ps (SS) / +11.1 ps (FF), func; shift passes | `make flat-timing-8533`, R10 |
+| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 | 7.6 ps | `make clock-targets-8533`, R10 |
+| Insertion delay at SS | 595 ps | 438.0 ps | R6 | 414.1 ps | R10 |
+| Skew across the block at SS | 100 ps | 78.8 ps | R6 | 80.4 ps | R10 |
+| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 | glu 1.23% / loader 0.21%, smem 0.65% (SRAMs at 5.69 mW) | R10 |
+| Power | reported | loader 4.28, smem 142.2, block 177.3 mW at 937.5 MHz | R6 | loader 4.85, smem 161.3, top's run 39.7 mW with the four LOADERs and without SMEM, whose run is open, at 1066.7 MHz | R10 |
+| DRC and LVS | no error beyond a stock block's | pass at every level | R6 | pass at loader_8533 and smem_8533, glu_8533 (0 violations) | R10 |
+| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | **not run** (listed in `signoff/pending`) | |
+| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 | loader 6.76%, smem 2.34%, glu 7.34% (whole block 5.67%) | `make targets-8533`, R10 |
+| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 | loader 3.82%, smem 3.64%, glu 4.70% (block 3.89%) | `make targets-8533`, R10 |
+| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 | 58.3% / 52.7% synthesized on 1.0's core, 61.6% / 53.6% placed, 67.3% / 54.0% routed | P2, R10 |
+| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 | 23 chains, 160,084 bits, no mismatch | `make scan-shift-8533`, R10 |
+| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) | met: 43.9 ps in setup, 18.1 ps in hold | `make port-budgets-8533`, B4 |
+| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 | 150,426 routed | R10 |
 
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
 the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R6 is the
@@ -93,6 +116,13 @@ Limits of these figures:
   [doc/congestion_glu.png](doc/congestion_glu.png): a global route with each level's settings on
   its final placement, each gcell showing the worst layer's wire usage over its free tracks.
 
+`make pictures-8533` draws the same pictures of release 2.0 from layout c of run R10 (commit
+89d353c): [floorplan](doc/floorplan_glu_8533.png), placement of
+[LOADER](doc/placement_loader_8533.png) and [SMEM](doc/placement_smem_8533.png), and congestion
+of [LOADER](doc/congestion_loader_8533.png), [SMEM](doc/congestion_smem_8533.png) and
+[the top](doc/congestion_glu_8533.png). `make excerpts-8533` writes the worst flat paths and the
+H-tree summary of 2.0 to [runs/handoff_8533/](runs/handoff_8533/).
+
 ## Repository
 
 | Folder | Contents |
@@ -124,16 +154,20 @@ command does not measure.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level, 1.1's included, SMEM through placement, equivalence of its netlist, early sign-off at every level, the four-state runs of 1.0 and 1.1 and the floorplan check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level of 1.0 and 1.1, and of lock, design and bench at the levels of 2.0; SMEM of 1.0 and of 2.0 through placement with the equivalence of each netlist; early sign-off at every level; the four-state runs; the floorplan checks; the pending list check |
 | `make place` | every level from synthesis through placement, in `build/` |
 | `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
-| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1), then the whole sign-off run of loader, smem, glu and glu_eco1 and the project's own checks on both tops with their selftests; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1 beside release 2.0), then the whole sign-off run of all seven levels, the released ones with `--release`, and the project's own checks on the three tops with their selftests; `SIGNOFF_LANES` runs steps side by side |
 | `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift`, `make port-budgets`, `make mutant-compare` | the project's own checks of what the command does not measure, each with a `-selftest` target |
 | `make handoff` | the hand-off folder of every level (GDS, LEF, Liberty, netlists, SPEF, SDC, reports) with its manifest, in `build/handoff` |
 | `make handoff-commit-views` | copies the LEF and Liberty of every level into `views/` with their manifest |
 | `make final-glu_eco1`, `make views-glu_eco1` | release 1.1: the patched sources, the synthesis of the 1.1 RTL, the ECO stages on 1.0's top, its GDS and views, in `build/glu_eco1` |
 | `make flat-timing-glu_eco1` and the like | the project's own checks on release 1.1 (flat timing, clock targets, targets, scan shift, port budgets, four-state run) |
 | `make handoff-glu_eco1`, `make eco-commit-views` | 1.1's hand-off folder with its manifest in `build/handoff_glu_eco1` (also made by `make handoff`), and its committed views in `views/glu_eco1/` |
+| `make layouts-8533`, `make final-loader_8533` and the like | release 2.0, the 8533 grade: every level of 1.0's targets, built from 1.1's RTL at 937.5 ps in `build/NAME_8533` |
+| `make flat-timing-8533`, `make clock-targets-8533`, `make targets-8533`, `make scan-shift-8533`, `make port-budgets-8533` | the project's own checks on release 2.0 |
+| `make handoff-8533`, `make handoff-commit-views-8533`, `make pictures-8533`, `make excerpts-8533` | 2.0's hand-off folder `build/handoff_8533`, its committed views in `views/NAME_8533/`, its pictures and report excerpts (`runs/handoff_8533/`) |
+| `make pending` | fails when `signoff/pending` names an item of a released level (loader, smem, glu, glu_eco1); runs in CI with its selftest |
 | `make drc-seeds` | the drc check with four further seeds at every level, then `make drc-coverage` (with a selftest) |
 | `make pictures` | the floorplan, placement and congestion pictures in `doc/` |
 | `make hold-table`, `make excerpts` | the hold budget of the top's inputs by bit, and excerpts of the flat timing and H-tree reports |
