@@ -481,12 +481,12 @@ The records next to this file give the causes and fixes.
    * - R10 (:doc:`r10_grade_8533`)
      - 5ae70f2 to 61fdaff
      - loader_8533, smem_8533, glu_8533
-     - layouts to GDS and whole runs: loader_8533 SIGNOFF PASS; smem_8533 failed on three
-       unbuffered inputs, mended by the partitions' ECO stage; the top's TILES counter at -1.0 ps,
-       mended by a setup margin of 25 ps
-     - +39.6 (loader, sign-off), +48.2 (smem, sign-off), +49.9 (top, flow)
+     - layouts to GDS and whole runs: loader_8533 SIGNOFF PASS; smem_8533 OPEN on three
+       unbuffered inputs (an ECO fix left the top unroutable and was taken back); glu_8533 OPEN on
+       levels alone; the top's TILES counter at -1.0 ps, mended by a setup margin of 25 ps
+     - +39.6 (loader), +48.2 (smem), +52.6 (top), sign-off
      - 0
-     - +10.8, +11.4, +15.0 (FF)
+     - +10.8, +11.4, +12.8 (FF)
      - 0
      - 0
      - 3,649, 6,205, 2,896
