@@ -28,6 +28,9 @@ SETUP_MARGIN ?= 10
 HOLD_MARGIN  ?= 15
 ECO_HOLD_MARGIN ?= 5
 
+# Buffer that the ECO puts at an input port that repair left with none
+PORT_BUFFER_CELL ?= BUFx2_ASAP7_75t_R
+
 # Hold and setup margins of a level, where they differ from the common ones
 hold_margin = $(or $(HOLD_MARGIN_$(1)),$(HOLD_MARGIN))
 setup_margin = $(or $(SETUP_MARGIN_$(1)),$(SETUP_MARGIN))
@@ -104,10 +107,10 @@ $(call level_dir,$(1))/9_route.odb: $(call level_dir,$(1))/9_route.stamp
 # ECO on the extracted routes: slew, load and fan-out, then hold with a small margin, since the
 # wires are extracted and sign-off's extraction read SMEM's hold within 2 ps of the flow's
 $(call level_dir,$(1))/9_eco.stamp: $(call level_dir,$(1))/9_route.odb FORCE
-	$$(call write_stamp,$$< $(FLOW_DIR)/eco.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)) $(ECO_HOLD_MARGIN))
+	$$(call write_stamp,$$< $(FLOW_DIR)/eco.tcl $$(call backend_files,$(1)),$$(call stage_settings,$(1)) $$(call backend_settings,$(1)) $(ECO_HOLD_MARGIN) $(PORT_BUFFER_CELL))
 
 $(call level_dir,$(1))/9_eco.odb: $(call level_dir,$(1))/9_eco.stamp
-	$$(call backend_stage,$(1),eco.tcl,9_eco,,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	$$(call backend_stage,$(1),eco.tcl,9_eco,,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PORT_BUFFER_CELL=$(PORT_BUFFER_CELL))
 
 # Fill, final database, DEF, netlist and parasitics
 $(call level_dir,$(1))/10_final.stamp: $(call level_dir,$(1))/9_eco.odb FORCE

@@ -32,9 +32,31 @@ proc read_extraction {name} {
     return [limit_violations $reports/${name}_limits.rpt]
 }
 
+# Input ports that meet logic with no buffer or inverter between
+# Repair may take out a port's buffer when it rebuilds the cone behind it (three of SMEM's inputs
+# in the 8533 grade), and sign-off wants one between every input and the logic.
+proc unbuffered_inputs {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
 set before_count [read_extraction eco_before]
-puts "flow: $before_count limit violations on the extracted routes"
-if {$before_count == 0} {
+set unbuffered [unbuffered_inputs]
+puts "flow: $before_count limit violations on the extracted routes, [llength $unbuffered] inputs without a buffer"
+if {$before_count == 0 && [llength $unbuffered] == 0} {
     save_stage 9_eco
 } else {
 
@@ -48,6 +70,17 @@ if {$before_count == 0} {
         set_global_routing_layer_adjustment $layer $share
     }
     global_route -start_incremental
+
+    # Put a buffer at each unbuffered input, at its pin
+    set dbu [$block getDbUnitsPerMicron]
+    foreach bterm $unbuffered {
+        set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        puts "flow: buffer $name at input [$bterm getName]"
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER_CELL) -location $location \
+            -buffer_name $name -net_name ${name}_net
+    }
     repair_design
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     set locked {}
