@@ -23,3 +23,12 @@ SDC_shift_glu    := constraints/glu_8533_shift.sdc
 # strip's counter, to tile_count) to -1.0 ps on the final layout of the first run. Repair keeps
 # 25 ps in hand at the top.
 SETUP_MARGIN_glu := 25
+
+# Routing capacity held back at the top
+# M7 carries the pass-through bus, which may use no other layer, across the LOADERs. With all of
+# M7 given to global routing, the bus nets of the west bits crowd into the same gcells over the
+# LOADERs' west edges: the top laid out on SMEM's views with its three port buffers stalled in
+# its first detailed route at 700 to 830 violations, 822 of them shorts between five pairs of bus
+# nets sharing M7 tracks over u_loader3 (x 5.0 to 6.8 um), where layout c's route had packed the
+# same stretch track by track. Holding back 15% of M7 spreads the bus's global routes.
+LAYER_ADJUST_glu := M2:0 M3:0 M4:0 M5:0 M6:0 M7:0.15
