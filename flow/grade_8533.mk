@@ -25,10 +25,12 @@ SDC_shift_glu    := constraints/glu_8533_shift.sdc
 SETUP_MARGIN_glu := 25
 
 # Routing capacity held back at the top
-# M7 carries the pass-through bus, which may use no other layer, across the LOADERs. With all of
-# M7 given to global routing, the bus nets of the west bits crowd into the same gcells over the
-# LOADERs' west edges: the top laid out on SMEM's views with its three port buffers stalled in
-# its first detailed route at 700 to 830 violations, 822 of them shorts between five pairs of bus
-# nets sharing M7 tracks over u_loader3 (x 5.0 to 6.8 um), where layout c's route had packed the
-# same stretch track by track. Holding back 15% of M7 spreads the bus's global routes.
+# M7 carries the pass-through bus, which may use no other layer, across the LOADERs. The top laid
+# out on SMEM's views with its three port buffers stalled in its first detailed route at 700 to
+# 830 violations, 822 of them shorts between five pairs of bus nets sharing M7 tracks over
+# u_loader3 (x 5.0 to 6.8 um), a stretch that layout c's route had packed track by track. With
+# 15% of M7 held back in global routing, the same top routed clean in 254 s; the stretch is as
+# full as before (44 bus nets on M7 between x 4.0 and 7.0 um at y 60 um, c 46), so the change
+# moved the global routes enough for the router to finish, and why the first route stalled is
+# not known.
 LAYER_ADJUST_glu := M2:0 M3:0 M4:0 M5:0 M6:0 M7:0.15
