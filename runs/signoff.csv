@@ -109,15 +109,15 @@ smem_8533,bench_latency_cycles,29
 smem_8533,bench_peak_cycles_per_100_tiles,400
 smem_8533,bench_window_end_ns,3472
 smem_8533,bench_window_start_ns,1070.7
-smem_8533,cell_area_um2,6205.06
+smem_8533,cell_area_um2,6209.17
 smem_8533,core_area_um2,53538.4
 smem_8533,die_area_um2,54083
 smem_8533,excepted_endpoints,0
 smem_8533,exceptions,4
-smem_8533,hold_slack_ns,0.011365
+smem_8533,hold_slack_ns,0.014303
 smem_8533,period_ns,0.9375
-smem_8533,power_mw,161.322
-smem_8533,setup_slack_ns,0.048181
+smem_8533,power_mw,161.334
+smem_8533,setup_slack_ns,0.048825
 smem_8533,synth_cells,33917
 smem_8533,timed_endpoints,30606
-smem_8533,wire_length_um,850133
+smem_8533,wire_length_um,850162
