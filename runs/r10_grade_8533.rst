@@ -131,9 +131,11 @@ around them, and routed 136 nets again with no violation; SMEM then read +42.0 p
 timing views, did not route: the first detailed route stayed between 700 and 830 violations,
 822 of them shorts on M7, from its 7th to its 10th iteration, after 46 minutes, where layout c's
 had fallen to 28 in its 9th. Two runs, at four and six threads, went the same way. The cause on
-M7 was not found (the router writes its violation report only at the end of a call), so the
-buffers were taken back and the three inputs stand in ``signoff/pending`` as
-``smem_8533:electrical``, with the top's ``levels`` item that follows from it.
+M7 was not found in this run, so the buffers were taken back and the three inputs stood in
+``signoff/pending`` as ``smem_8533:electrical``, with the top's ``levels`` item that follows from
+it. (This record first said that the router writes its violation report only at the end of a
+call. That was wrong: it writes the last finished iteration's violations while it runs, and run
+R11 read them, found the stalled nets and closed both items.)
 
 Case G1
 -------
