@@ -277,7 +277,7 @@ and the two below were fixed in the plan.
      - Run P2: starting utilization 58.3% and 52.7% on 1.0's core, placed
        61.6% and 53.6%, inside the windows. The floorplan check on the
        grade's placed SMEM in CI (``floorplan-smem-8533``). The targets script
-       on the grade's final layouts (run R10).
+       on the grade's final layouts (runs R10 and R11, layout e).
 
 The pass also checked and found sound the scaled core port budgets, all
 rounded the tighter way (370, 414, 453 and 330 ps leave 539.5 ps for the index

@@ -1917,25 +1917,28 @@ output, 50 ps setup) are estimates. The run records of the grade give each
 level's cells, utilization, threshold voltage mix, slack and hold cells, and
 the lever used on each failing path.
 
-How the grade closed (runs P2 and R10). Synthesis and timing-driven placement
+How the grade closed (runs P2, R10 and R11). Synthesis and timing-driven placement
 at the new period closed every path inside the partitions: the first
 placement's only miss was ``idx_ready``, whose budgets left 44.5 ps for a
 100 ps path, and the re-split budgets above mended it. Repair then took SLVT
 only where a path needed it, so each level spent about 4 points of its 28%
-SLVT budget (LOADER 3.8%, SMEM 3.6%, top 4.7%), mostly on the LOADER's
+SLVT budget (LOADER 3.8%, SMEM 3.6%, top 5.1%), mostly on the LOADER's
 request compaction, SMEM's return lanes and the top's station and enable
 wires. One setting of the grade, named in ``flow/grade_8533.mk`` with its
 reason, finished the closure: the top's repair keeps 25 ps of setup in hand,
 because detailed routing and the hold trim took the TILES counter path,
 launched from registers on a LOADER's tap 63 ps after the counter's clock, to
 -1.0 ps with 10 ps. No RTL change was needed, so the grade's RTL is release
-1.1's. One item stays open: repair on SMEM's global routes took out the port
-buffers of three inputs, which sign-off's electrical check wants. Buffering
-them again in the ECO stage mended SMEM, but the top laid out on SMEM's new
-views did not finish its detailed route, so the change was taken back and the
-item stands in ``signoff/pending`` (run R10). Hold was closed where it arises:
+1.1's. Two more settings came from the layouts of run R11. Repair on SMEM's
+global routes had taken out the port buffers of three inputs, which sign-off's
+electrical check wants, so the partitions' ECO stage buffers every input that
+meets logic with no buffer between (release 1.0's partitions have none). The
+top, laid out again on SMEM's new views, then stalled in its first detailed
+route on five pairs of pass-through bus nets sharing M7 tracks over
+``u_loader3``, and routed clean once its global routing held back 15% of M7.
+Hold was closed where it arises:
 the LOADER holds ``idx_ready`` so that the top needs no hold cells ahead of
-that port, and the top's hold cells came to 7.34% of its cell area against
+that port, and the top's hold cells came to 7.52% of its cell area against
 7.70% in release 1.0.
 
 Sign-off of release 2.0

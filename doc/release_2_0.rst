@@ -110,37 +110,43 @@ in its run records in runs/ and in the table of runs.
 Results
 =======
 
-The grade closed at 937.5 ps without an RTL change (runs P2, B4 and R10). Synthesis and
-timing-driven placement at the new period closed every path inside the partitions, with SLVT at
-about 4% of the cells at each level against 28%. The LOADER's budgets at the west edge were
-re-split so that ``idx_ready`` holds 30 ps after the mean clock arrival and the top needs no hold
-cells ahead of that port, and the top's repair keeps 25 ps of setup in hand. On the final
+The grade closed at 937.5 ps without an RTL change (runs P2, B4, R10 and R11), and every level
+gave SIGNOFF PASS in its recorded whole run: ``loader_8533`` (+39.6 ps setup at SS, +10.8 ps
+hold at FF, run R10), ``smem_8533`` (+48.8 / +14.3 ps) and ``glu_8533`` (+73.3 / +13.5 ps, IR
+drop 1.65% of 2.0%), the last two on layout e of run R11. Synthesis and timing-driven placement
+at the new period closed every path inside the partitions, with SLVT at 3.6% to 5.1% of the
+cells at each level against 28%. The LOADER's budgets at the west edge were re-split so that
+``idx_ready`` holds 30 ps after the mean clock arrival and the top needs no hold cells ahead of
+that port, and the top's repair keeps 25 ps of setup in hand. Layout e added two settings: the
+partitions' ECO stage buffers every input that repair left meeting logic directly (three of
+SMEM's), and the top's global routing holds back 15% of M7, without which the top's detailed
+route stalled on pass-through bus nets sharing M7 tracks over ``u_loader3``. On the final
 layouts the flat timing of the block reads +32.5 ps setup at SS and +11.1 ps hold at FF, the
-H-tree's taps lie within 7.6 ps with 414.1 ps of insertion and 80.4 ps of skew, the partition
-budgets hold at all four LOADER placements, and the hold cells take 6.76%, 2.34% and 7.34% of
-the cell area of LOADER, SMEM and the top. The README's table gives every figure beside 1.0's.
+H-tree's taps lie within 7.3 ps with 417.4 ps of insertion and 81.2 ps of skew, the partition
+budgets hold at all four LOADER placements (least margin 17.1 ps), and the hold cells take
+6.76%, 2.40% and 7.52% of the cell area of LOADER, SMEM and the top. The README's table gives
+every figure beside 1.0's.
+
+A clean-clone ``make signoff`` of commit a9e2f88 (run R12) was still running when this was
+written; it had rebuilt 1.0's and 1.1's DEFs, netlists and views byte for byte as in run R9, and
+the grade's as layout e.
 
 Open
 ====
 
-Release 2.0 is not signed off. ``signoff/pending`` lists what stands open:
+``signoff/pending`` lists one item:
 
-- ``smem_8533:electrical``: three of SMEM's inputs (``fill_data[277]``, ``fill_data[308]``,
-  ``req0_valid[2]``) meet logic with no buffer between, because repair on the global routes
-  rebuilt the cones behind them and took out their port buffers. Every other check of SMEM's
-  whole run passes. Buffering them in the partitions' ECO stage mended SMEM, but the top laid out
-  again on SMEM's new views did not finish its detailed route (700 to 830 shorts on M7), and the
-  change was taken back (run R10).
-- ``glu_8533:levels``: the top's run needs SIGNOFF PASS from SMEM.
-- ``drc_seeds_8533``: the DRC draws of four further seeds on the grade's layouts were not run.
-
-No clean-clone ``make signoff`` of the final commit was run. The clean-clone run of commit
-89d353c rebuilt all three releases, 1.0 and 1.1 byte for byte as in run R9 and the grade byte
-for byte as its working build, and passed every step that it ran (run R10).
+- ``drc_seeds_8533``: the four further DRC draws of the LOADER and of SMEM found no marker beyond the stock
+  rules (run D3), but the top's had not ended.
 
 The open items of release 1.0 also hold here. The SRAM model has typical timing views only, so
 SMEM's SRAM paths, its power and the IR drop are estimates. The DRC deck samples windows, and
-LVS traces metal and vias to the cells' pins.
+LVS traces metal and vias to the cells' pins. The mutant runs of the grade pass their bars with
+survivors listed (a LOADER slot's clock gate with its clock inverted, ``dup_load`` stuck at 1,
+one request valid bit of SMEM's queue 3 stuck at 0); the testbench was locked while the grade
+closed, so no test was added for them. The top's detailed route on M7 is sensitive: a change of
+a few picoseconds in SMEM's views stalled it until M7 was held back, and why it stalled is not
+known (run R11).
 
 Rebuilding
 ==========

@@ -501,3 +501,26 @@ The records next to this file give the causes and fixes.
      - n/a
      - n/a
      - n/a
+   * - R11 (:doc:`r11_layout_e_8533`)
+     - c2f3dc4 + 61fdaff (layout d again), 1452c0c to b11d73d (layout e)
+     - smem_8533, glu_8533
+     - layout d's stalled top route read from the router's report: five pairs of pass-through
+       bus nets on shared M7 tracks over u_loader3; 15% of M7 held back at the top, SMEM's three
+       port buffers kept; whole runs: smem_8533 and glu_8533 SIGNOFF PASS
+     - +48.8 (smem), +73.3 (top), sign-off
+     - 0
+     - +14.3, +13.5 (FF)
+     - 0
+     - 0
+     - 6,209, 2,964
+   * - D3 (:doc:`d3_drc_seeds_8533`)
+     - c00ddb0 (layout e)
+     - loader_8533, smem_8533
+     - drc check, four further seeds a level besides the whole run's draw; no marker beyond the
+       stock rules; the top's draws not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

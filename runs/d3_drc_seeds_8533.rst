@@ -1,0 +1,44 @@
+D3: DRC beyond the sampled windows, on the layouts of the 8533 grade
+====================================================================
+
+Runs D1 and D2 drew further DRC windows on release 1.0's layouts. D3 does the same on the grade's
+final layouts (layout e of run R11, commit c00ddb0; the LOADER's layout is byte for byte layout
+c's). ``make GRADE=8533 -j2 drc-runs-loader DRC_JOBS=3`` and ``make GRADE=8533 -j2
+drc-runs-smem DRC_JOBS=3`` ran sign-off's drc check with seeds 1 to 4, two draws side by side on
+three cores each, beside the whole runs and a clean-clone run, so the DRC times below are those
+of a loaded machine. ``make GRADE=8533 drc-coverage DRC_LEVELS="loader smem"`` then read each
+draw's windows and markers, the whole run's own draw (seed 0) included.
+
+No draw of the LOADER or SMEM found a marker beyond the rules that stock blocks break too
+(``DRC COVERAGE PASS``).
+
+The tables below were written by ``scripts/drc_coverage.py``:
+
+===========  ==================  ==========  ===  =======  =============  ============
+Level        Draw                Windows     New  Markers  Stock markers  DRC time (s)
+===========  ==================  ==========  ===  =======  =============  ============
+loader_8533  seed 0 (whole run)  36 of 63    36   0        21559          2639
+loader_8533  seed 1              36 of 63    12   0        21158          944
+loader_8533  seed 2              36 of 63    9    0        20126          932
+loader_8533  seed 3              36 of 63    1    0        21418          911
+loader_8533  seed 4              36 of 63    2    0        21022          885
+smem_8533    seed 0 (whole run)  116 of 576  116  0        55064          4464
+smem_8533    seed 1              116 of 576  59   0        53709          2727
+smem_8533    seed 2              116 of 576  41   0        55666          2800
+smem_8533    seed 3              116 of 576  23   0        54942          2718
+smem_8533    seed 4              116 of 576  14   0        54145          2665
+===========  ==================  ==========  ===  =======  =============  ============
+
+===========  =======  ===============  =====  ==================  ============
+Level        Grid     Windows checked  Share  Area checked (um2)  Share of die
+===========  =======  ===============  =====  ==================  ============
+loader_8533  9 x 7    60 of 63         95.2%  5350 of 5617        95.2%
+smem_8533    16 x 36  253 of 576       43.9%  23755 of 54083      43.9%
+===========  =======  ===============  =====  ==================  ============
+
+What stays open: the top's four further draws (``make GRADE=8533 drc-runs-glu``) were started at
+a low priority beside the clean-clone run R12 and had not ended when this record was written;
+the top's whole run drew 188 of its 936 windows (20.1% of the die) with no marker beyond the
+stock rules. More than
+half of SMEM (56.1%) lies outside every draw, as in D2 for release 1.0, and 3 of the LOADER's 63
+windows.

@@ -37,48 +37,48 @@ fails on one (case G1).
 Release 2.0 ([doc/release_2_0.rst](doc/release_2_0.rst)) is the same block for the memory
 system's 8533 MT/s grade, with its core clock at 1066.7 MHz (937.5 ps): release 1.1's RTL and
 function on release 1.0's outline, partitions, SRAMs, pins and H-tree, laid out again from
-synthesis as `loader_8533`, `smem_8533` and `glu_8533` (runs P2, B4 and R10). No RTL change was
-needed. The flow closes every level at 937.5 ps, and flat timing across the
-levels reads +32.5 ps setup at SS and +11.1 ps hold at FF. loader_8533 gave SIGNOFF PASS (+39.6 /
-+10.8 ps), and glu_8533 passed 30 checks (+52.6 / +12.8 ps). **Release 2.0 is not signed off**: three of SMEM's inputs meet logic with no port
-buffer, which sign-off's electrical check fails (`smem_8533:electrical`, every other SMEM check
-passes), and the top's run, which needs SMEM's pass, stands open with it (`glu_8533:levels`);
-the DRC draws of further seeds were not run on 2.0. `signoff/pending` lists these three items
-with their causes. No clean-clone `make signoff` of the final commit was run; a clean-clone run
-of commit 89d353c rebuilt all three releases, 1.0 and 1.1 byte for byte as in R9 and 2.0 byte for
-byte as the working build, and passed every step that it ran (run R10).
+synthesis as `loader_8533`, `smem_8533` and `glu_8533` (runs P2, B4, R10 and R11). No RTL change
+was needed. Every level of 2.0 gave SIGNOFF PASS in its recorded whole run: loader_8533 (+39.6 /
++10.8 ps setup at SS / hold at FF, run R10), smem_8533 (+48.8 / +14.3 ps) and glu_8533 (+73.3 /
++13.5 ps, IR 1.65% of 2.0%, DRC 0) on layout e of run R11 (commit c00ddb0), where the partitions'
+ECO stage buffers SMEM's three inputs that repair had left unbuffered and the top's global
+routing holds back 15% of M7. Flat timing across the levels reads +32.5 ps setup at SS and
++11.1 ps hold at FF. A clean-clone `make signoff` of commit a9e2f88, the same sources with fewer records, was still
+running when this was written (run R12); so far it rebuilt 1.0's and 1.1's DEFs, netlists and views byte for
+byte as in R9 and 2.0's as layout e. `signoff/pending` lists one item: the top's four further DRC
+draws of 2.0 had not ended (the LOADER's and SMEM's found no marker beyond the stock rules, run D3).
 
-![Release 2.0's top, from `make pictures-8533` on the final layout of run R10 (commit 89d353c): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
+![Release 2.0's top, from `make pictures-8533` on layout e of run R11 (commit c00ddb0): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
 
 ## Targets and results
 
 Release 1.0 at 937.5 MHz (1,066.7 ps), on the layouts of run R6 (commit 280929e); release 2.0 at
-1066.7 MHz (937.5 ps), on the layouts of run R10 (layout c, commit 89d353c, rebuilt byte for byte
-by its clean-clone run).
+1066.7 MHz (937.5 ps), on layout e of run R11 (commit c00ddb0; the LOADER's layout is byte for
+byte layout c's of run R10, commit 89d353c).
 
 | Target | Limit | 1.0 | Run | 2.0 | Run |
 |---|---|---|---|---|---|
-| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6 | 336.3 | loader_8533 whole run, R10 |
-| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 | 400.0 | R10 |
-| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 | 29 | R10 |
-| Coverage, lines and branches | 90% | 100% at every level | R6 | 100% (1.1's RTL, also at loader_8533) | C1, R10 |
-| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 | loader_8533 100% / 90%; 1.1's RTL as glu_eco1 | R10, C1 |
-| Whole sign-off | SIGNOFF PASS | PASS at loader, smem, glu (and glu_eco1 for 1.1) | R6, R9 | loader_8533 PASS; smem_8533 open on 3 unbuffered inputs; glu_8533 open on `levels` alone (30 checks pass) | R10 |
-| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 | loader +39.6 / +10.8, smem +48.2 / +11.4, glu +52.6 / +12.8 ps | R10 |
-| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 | +32.5 ps (SS) / +11.1 ps (FF), func; shift passes | `make flat-timing-8533`, R10 |
-| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 | 7.6 ps | `make clock-targets-8533`, R10 |
-| Insertion delay at SS | 595 ps | 438.0 ps | R6 | 414.1 ps | R10 |
-| Skew across the block at SS | 100 ps | 78.8 ps | R6 | 80.4 ps | R10 |
-| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 | glu 1.23% / loader 0.21%, smem 0.65% (SRAMs at 5.69 mW) | R10 |
-| Power | reported | loader 4.28, smem 142.2, block 177.3 mW at 937.5 MHz | R6 | loader 4.85, smem 161.3, top's run 39.7 mW with the four LOADERs and without SMEM, whose run is open, at 1066.7 MHz | R10 |
-| DRC and LVS | no error beyond a stock block's | pass at every level | R6 | pass at loader_8533 and smem_8533, glu_8533 (0 violations) | R10 |
-| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | **not run** (listed in `signoff/pending`) | |
-| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 | loader 6.76%, smem 2.34%, glu 7.34% (whole block 5.67%) | `make targets-8533`, R10 |
-| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 | loader 3.82%, smem 3.64%, glu 4.70% (block 3.89%) | `make targets-8533`, R10 |
-| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 | 58.3% / 52.7% synthesized on 1.0's core, 61.6% / 53.6% placed, 67.3% / 54.0% routed | P2, R10 |
-| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 | 23 chains, 160,084 bits, no mismatch | `make scan-shift-8533`, R10 |
-| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) | met: 43.9 ps in setup, 18.1 ps in hold | `make port-budgets-8533`, B4 |
-| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 | 150,426 routed | R10 |
+| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6 | 336.3 | whole runs of the 2.0 levels, R10, R11 |
+| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 | 400.0 | R10, R11 |
+| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 | 29 | R10, R11 |
+| Coverage, lines and branches | 90% | 100% at every level | R6 | 100% at loader_8533, smem_8533 and glu_8533 | R10, R11 |
+| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 | loader_8533 100% / 90%, smem_8533 96.7% / 100%, glu_8533 96.7% / 95% | R10, R11 |
+| Whole sign-off | SIGNOFF PASS | PASS at loader, smem, glu (and glu_eco1 for 1.1) | R6, R9 | PASS at loader_8533, smem_8533 and glu_8533 | R10 (loader), R11 |
+| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 | loader +39.6 / +10.8, smem +48.8 / +14.3, glu +73.3 / +13.5 ps | R10, R11 |
+| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 | +32.5 ps (SS) / +11.1 ps (FF), func; shift passes | `make flat-timing-8533`, R11 |
+| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 | 7.3 ps | `make clock-targets-8533`, R11 |
+| Insertion delay at SS | 595 ps | 438.0 ps | R6 | 417.4 ps | R11 |
+| Skew across the block at SS | 100 ps | 78.8 ps | R6 | 81.2 ps | R11 |
+| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 | glu 1.65% / loader 0.21%, smem 0.65% (SRAMs at 5.69 mW) | R11, R10 |
+| Power | reported | loader 4.28, smem 142.2, block 177.3 mW at 937.5 MHz | R6 | loader 4.85, smem 161.3, block 201.3 mW at 1066.7 MHz | R10, R11 |
+| DRC and LVS | no error beyond a stock block's | pass at every level | R6 | pass at every level | R10, R11 |
+| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | loader_8533 95.2%, smem_8533 43.9%, no marker; the top's further draws not finished (listed in `signoff/pending`) | `make drc-seeds-8533`, D3 |
+| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 | loader 6.76%, smem 2.40%, glu 7.52% (whole block 5.71%) | `make targets-8533`, R11 |
+| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 | loader 3.82%, smem 3.63%, glu 5.06% (block 3.95%) | `make targets-8533`, R11 |
+| Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 | 58.3% / 52.7% synthesized on 1.0's core, 61.6% / 53.6% placed, 67.3% / 54.0% routed | P2, R11 |
+| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 | 23 chains, 160,084 bits, no mismatch | `make scan-shift-8533`, R11 |
+| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) | met: 17.1 ps in setup, 18.3 ps in hold | `make port-budgets-8533`, R11 (B4 on layout c: 43.9 / 18.1) |
+| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 | 150,999 routed | R11 |
 
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
 the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R6 is the
@@ -116,8 +116,8 @@ Limits of these figures:
   [doc/congestion_glu.png](doc/congestion_glu.png): a global route with each level's settings on
   its final placement, each gcell showing the worst layer's wire usage over its free tracks.
 
-`make pictures-8533` draws the same pictures of release 2.0 from layout c of run R10 (commit
-89d353c): [floorplan](doc/floorplan_glu_8533.png), placement of
+`make pictures-8533` draws the same pictures of release 2.0 from layout e of run R11 (commit
+c00ddb0): [floorplan](doc/floorplan_glu_8533.png), placement of
 [LOADER](doc/placement_loader_8533.png) and [SMEM](doc/placement_smem_8533.png), and congestion
 of [LOADER](doc/congestion_loader_8533.png), [SMEM](doc/congestion_smem_8533.png) and
 [the top](doc/congestion_glu_8533.png). `make excerpts-8533` writes the worst flat paths and the
