@@ -16,8 +16,8 @@ to the report named by ``-output_drc`` while it runs; R10's record says it write
 the end of a call, which was wrong. The top's first detailed route went exactly as in R10: 2,354
 violations after its 6th iteration, 829 after its 7th (8 minutes 56 seconds, 822 shorts on
 M7), then passes swinging between 722 and 829 in its 8th. The report of the 7th iteration,
-counted by net, layer and place with a few lines of Python that were not kept, named ten nets, all of them
-nets of the pass-through bus (``tex_lower_*``, from the lower repeaters in the gap above
+counted by net, layer and place with a few lines of Python that were not kept, named ten nets,
+all of them nets of the pass-through bus (``tex_lower_*``, from the lower repeaters in the gap above
 ``u_loader3`` to the bus registers in the south strip): five pairs of nets, each pair on one M7
 track (x = 5.008, 5.328, 5.584, 6.608 and 6.800 um) over the whole height of ``u_loader3`` (y 30
 to 100 um), about 165 shorts a pair.
@@ -28,10 +28,12 @@ the same stretch is full: at y = 60 um, 46 bus nets lie on M7 between x = 4.0 an
 track between 4.048 and 6.800 um taken, with the VDD and VSS straps of M7 just west of it. The
 west bits' repeaters and registers stand between x = 0 and 20 um, so their nets crowd into the
 first gcells over the LOADER's west edge. Layout d's SMEM views changed the top's placement from
-its first stage on (25,166 nets at the first global route against 25,063), and its route asked
-for a few more nets on that stretch than the router could separate.
+its first stage on (25,166 nets at the first global route against 25,063), and its router left
+five pairs of bus nets on shared tracks there, where layout c's had separated them. The counts
+do not show why: layout e, which routed clean, has 44 bus nets on the same stretch.
 
-Two changes were tried on layout d's top, each from the top's tree stage (``8_cts``) on:
+Two changes were tried on layout d's top, each in its route stage on layout d's placement and
+trees:
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +58,10 @@ Layout e
 Layout e is layout c's flow with the two changes of commits 1452c0c and 574c56c: the partitions'
 ECO stage buffers every input that meets logic with no buffer or inverter between (61fdaff
 again), and the top's global routing holds back 15% of M7. ``make layouts-8533`` (four threads a
-stage) rebuilt SMEM from its ECO stage and the top from its floorplan, since SMEM's views changed,
-in 8 minutes 14 seconds; the LOADER's ECO stage found nothing to buffer, and its DEF, netlist,
-parasitics and views are byte for byte layout c's. The three buffers stand at SMEM's pins; SMEM's
+stage) rebuilt SMEM from its ECO stage and the top from its floorplan, since SMEM's views changed;
+with the M7 hold-back the top's route stage took 254 s, and its stages from the H-tree to the
+views 8 minutes 14 seconds. The LOADER's ECO stage found nothing to buffer, and its DEF, netlist,
+parasitics and views are byte for byte layout c's. The three buffers stand next to SMEM's pins; SMEM's
 LEF is unchanged.
 
 .. list-table::
