@@ -36,9 +36,25 @@ loader_8533  9 x 7    60 of 63         95.2%  5350 of 5617        95.2%
 smem_8533    16 x 36  253 of 576       43.9%  23755 of 54083      43.9%
 ===========  =======  ===============  =====  ==================  ============
 
-What stays open: the top's four further draws (``make GRADE=8533 drc-runs-glu``) were started at
-a low priority beside the clean-clone run R12 and had not ended when this record was written;
-the top's whole run drew 188 of its 936 windows (20.1% of the die) with no marker beyond the
-stock rules. More than
-half of SMEM (56.1%) lies outside every draw, as in D2 for release 1.0, and 3 of the LOADER's 63
-windows.
+The top's draws ran beside the clean-clone run R12, at a low priority until seeds 1 and 2 had
+ended. ``make GRADE=8533 drc-coverage DRC_LEVELS=glu DRC_SEEDS="1 2"`` read those two with the
+whole run's draw:
+
+========  ==================  ==========  ===  =======  =============  ============
+Level     Draw                Windows     New  Markers  Stock markers  DRC time (s)
+========  ==================  ==========  ===  =======  =============  ============
+glu_8533  seed 0 (whole run)  188 of 936  188  0        143914         3947
+glu_8533  seed 1              188 of 936  71   0        147007         8174
+glu_8533  seed 2              188 of 936  69   0        145677         8066
+========  ==================  ==========  ===  =======  =============  ============
+
+========  =======  ===============  =====  ==================  ============
+Level     Grid     Windows checked  Share  Area checked (um2)  Share of die
+========  =======  ===============  =====  ==================  ============
+glu_8533  26 x 36  328 of 936       35.0%  31286 of 89281      35.0%
+========  =======  ===============  =====  ==================  ============
+
+What stays open: the top's seeds 3 and 4 had not ended when this record was written, so the
+top's listing covers the whole run's draw and two further seeds, 35.0% of its die, with no
+marker beyond the stock rules. More than half of SMEM (56.1%) lies outside every draw, as in D2
+for release 1.0, and 3 of the LOADER's 63 windows.

@@ -515,12 +515,23 @@ The records next to this file give the causes and fixes.
      - 6,209, 2,964
    * - D3 (:doc:`d3_drc_seeds_8533`)
      - c00ddb0 (layout e)
-     - loader_8533, smem_8533
+     - loader_8533, smem_8533, glu_8533
      - drc check, four further seeds a level besides the whole run's draw; no marker beyond the
-       stock rules; the top's draws not finished
+       stock rules; two of the top's four draws
      - n/a
      - n/a
      - n/a
      - n/a
      - 0
      - n/a
+   * - R12 (:doc:`r12_clean_clone_release_2_0`)
+     - a9e2f88, fast-forwarded to b11d73d (records)
+     - all seven
+     - clean-clone ``make signoff``: 1.0 and 1.1 byte for byte as R9, 2.0 as layout e; every
+       whole run with ``--release``
+     - as R6, R9, R10 and R11
+     - 0
+     - as R6, R9, R10 and R11
+     - 0
+     - 0
+     - as R6, R9, R10 and R11
