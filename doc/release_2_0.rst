@@ -128,17 +128,17 @@ budgets hold at all four LOADER placements (least margin 17.1 ps), and the hold 
 every figure beside 1.0's.
 
 A clean-clone ``make signoff`` of commit a9e2f88 (run R12) rebuilt 1.0's and 1.1's DEFs,
-netlists and views byte for byte as in run R9, and the grade's as layout e, and passed 36 of its
-38 steps, the whole runs of loader, smem, glu, loader_8533 and smem_8533 with ``--release``; the
-whole runs of glu_eco1 and glu_8533 had not ended when this was written.
+netlists and views byte for byte as in run R9, and the grade's as layout e, and passed all 38 of
+its steps, every whole run with ``--release`` and SIGNOFF PASS at all seven levels; the
+session's end killed the whole runs of glu_eco1 and glu_8533, which ran again in the same clone
+in a second sitting. The whole runs' DRC draws and four further draws at each level of the grade
+found no marker beyond the stock rules (run D3: 95.2%, 43.9% and 46.8% of the windows of
+loader_8533, smem_8533 and glu_8533).
 
 Open
 ====
 
-``signoff/pending`` lists one item:
-
-- ``drc_seeds_8533``: the four further DRC draws of the LOADER and of SMEM and two of the top found no marker
-  beyond the stock rules (run D3), but the top's seeds 3 and 4 had not ended.
+``signoff/pending`` is empty.
 
 The open items of release 1.0 also hold here. The SRAM model has typical timing views only, so
 SMEM's SRAM paths, its power and the IR drop are estimates. The DRC deck samples windows, and

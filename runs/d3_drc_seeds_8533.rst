@@ -37,8 +37,12 @@ smem_8533    16 x 36  253 of 576       43.9%  23755 of 54083      43.9%
 ===========  =======  ===============  =====  ==================  ============
 
 The top's draws ran beside the clean-clone run R12, at a low priority until seeds 1 and 2 had
-ended. ``make GRADE=8533 drc-coverage DRC_LEVELS=glu DRC_SEEDS="1 2"`` read those two with the
-whole run's draw:
+ended. Seed 3 ended (exit 0, 4,459 s of DRC); seed 4 was killed with every other run when the
+session ended, and ran again from the start in the next session (``make GRADE=8533
+drc-run-glu-4 DRC_JOBS=4``, beside the resumed steps of run R12 and the clean-clone run R13).
+``make GRADE=8533 drc-coverage`` then read every draw of the three levels, the whole runs' own
+draws included (``DRC COVERAGE PASS``); the LOADER's and SMEM's rows came out as above, and the
+top's are:
 
 ========  ==================  ==========  ===  =======  =============  ============
 Level     Draw                Windows     New  Markers  Stock markers  DRC time (s)
@@ -46,15 +50,16 @@ Level     Draw                Windows     New  Markers  Stock markers  DRC time 
 glu_8533  seed 0 (whole run)  188 of 936  188  0        143914         3947
 glu_8533  seed 1              188 of 936  71   0        147007         8174
 glu_8533  seed 2              188 of 936  69   0        145677         8066
+glu_8533  seed 3              188 of 936  61   0        144211         4459
+glu_8533  seed 4              188 of 936  49   0        143468         3862
 ========  ==================  ==========  ===  =======  =============  ============
 
 ========  =======  ===============  =====  ==================  ============
 Level     Grid     Windows checked  Share  Area checked (um2)  Share of die
 ========  =======  ===============  =====  ==================  ============
-glu_8533  26 x 36  328 of 936       35.0%  31286 of 89281      35.0%
+glu_8533  26 x 36  438 of 936       46.8%  41779 of 89281      46.8%
 ========  =======  ===============  =====  ==================  ============
 
-What stays open: the top's seeds 3 and 4 had not ended when this record was written, so the
-top's listing covers the whole run's draw and two further seeds, 35.0% of its die, with no
-marker beyond the stock rules. More than half of SMEM (56.1%) lies outside every draw, as in D2
-for release 1.0, and 3 of the LOADER's 63 windows.
+No draw of the top found a marker beyond the stock rules. What the draws leave out: 53.2% of the
+top's die, 56.1% of SMEM (as in D2 for release 1.0) and 3 of the LOADER's 63 windows lie outside
+every draw; DRC was not run on those windows, so they are neither clean nor dirty by this run.

@@ -52,18 +52,31 @@ check compares the run's figures with ``runs/signoff.csv``.
      - SIGNOFF PASS, 31 checks
      - 4,355
    * - glu_eco1
-     - started at 08:11, not ended when this record was written
-     - n/a
+     - SIGNOFF PASS, 32 checks, record 20 of 20 (second sitting, see below)
+     - 5,605
    * - glu_8533
-     - started at 08:11, not ended when this record was written
-     - n/a
+     - SIGNOFF PASS, 32 checks, record 20 of 20 (second sitting, see below)
+     - 5,546
    * - the project's 31 other steps (flat timing, clock targets, targets, scan shift and port
        budgets of 1.0, 1.1 and 2.0, the mutant comparison, the four-state cross-checks, every
        selftest, the ECO's equivalence and points selftests, and the pending list)
      - all passed
      - 0 to 209 each
 
-At the time of writing, 36 of the 38 steps had passed and none had failed; the whole runs of the
-two ECO and grade tops were still going, so this run does not yet show SIGNOFF PASS at all seven
-levels from one clean clone. Each of those two levels has its own recorded whole run with SIGNOFF
-PASS on a byte-identical build (glu_eco1 in run R9, glu_8533 in run R11).
+The first sitting ran from 05:19 UTC. By its end, 36 of the 38 steps had passed and none had
+failed; the whole runs of glu_eco1 and glu_8533 had started at 08:11, and were killed with every
+other run of the session when the session ended (make: ``signoff-step-run-glu_eco1 ... Killed``),
+so make wrote no summary line.
+
+Second sitting. In the next session the same clone, at the same commit and with the same build
+folder, ran the two missing steps from the start with the command that each step runs: ``make
+signoff-run-glu_eco1 SIGNOFF_JOBS=4 THREADS=4`` and ``make signoff-run-glu_8533 SIGNOFF_JOBS=4
+THREADS=4``, side by side from 10:26 UTC, beside a DRC draw of run D3 and the clean-clone run
+R13 at a lower priority. Both gave SIGNOFF PASS with ``--release`` and their record checks
+passed (glu_eco1: +88.9 ps setup at SS, +12.5 ps hold at FF, 177.3 mW; glu_8533: +73.3 / +13.5
+ps, 201.3 mW, as recorded in run R11).
+
+With both sittings, all 38 steps passed and every one of the seven levels gave SIGNOFF PASS
+under ``--release`` from this one clean clone. Its time is not one figure: the first sitting took
+3 h 50 min until it was killed (the layouts about 22 minutes of it), and the second 1 h 34 min
+for the two tops alone. A run of the whole target without a break is run R13.

@@ -517,7 +517,7 @@ The records next to this file give the causes and fixes.
      - c00ddb0 (layout e)
      - loader_8533, smem_8533, glu_8533
      - drc check, four further seeds a level besides the whole run's draw; no marker beyond the
-       stock rules; two of the top's four draws
+       stock rules; windows 95.2%, 43.9% and 46.8% of loader_8533, smem_8533 and glu_8533
      - n/a
      - n/a
      - n/a
@@ -527,8 +527,9 @@ The records next to this file give the causes and fixes.
    * - R12 (:doc:`r12_clean_clone_release_2_0`)
      - a9e2f88, fast-forwarded to b11d73d (records)
      - all seven
-     - clean-clone ``make signoff``: 1.0 and 1.1 byte for byte as R9, 2.0 as layout e; every
-       whole run with ``--release``
+     - clean-clone ``make signoff``: 1.0 and 1.1 byte for byte as R9, 2.0 as layout e; 38 of 38
+       steps passed, SIGNOFF PASS at all seven levels with ``--release`` (the last two whole runs
+       in a second sitting)
      - as R6, R9, R10 and R11
      - 0
      - as R6, R9, R10 and R11

@@ -45,10 +45,10 @@ ECO stage buffers SMEM's three inputs that repair had left unbuffered and the to
 routing holds back 15% of M7. Flat timing across the levels reads +32.5 ps setup at SS and
 +11.1 ps hold at FF. A clean-clone `make signoff` of commit a9e2f88, the same sources with fewer records (run R12),
 rebuilt 1.0's and 1.1's DEFs, netlists and views byte for byte as in R9 and 2.0's as layout e,
-and passed 36 of its 38 steps with `--release` at loader, smem, glu, loader_8533 and smem_8533;
-the whole runs of glu_eco1 and glu_8533 had not ended when this was written. `signoff/pending`
-lists one item: two of the top's four further DRC draws of 2.0 had not ended (the draws that
-ended, at every level, found no marker beyond the stock rules, run D3).
+and passed all 38 of its steps with SIGNOFF PASS under `--release` at all seven levels; the
+session's end killed its last two whole runs (glu_eco1, glu_8533), which ran again in the same
+clone in a second sitting. The whole run's DRC draw and four further draws at every level of 2.0
+found no marker beyond the stock rules (run D3). `signoff/pending` is empty.
 
 ![Release 2.0's top, from `make pictures-8533` on layout e of run R11 (commit c00ddb0): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
 
@@ -74,7 +74,7 @@ byte layout c's of run R10, commit 89d353c).
 | Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 | glu 1.65% / loader 0.21%, smem 0.65% (SRAMs at 5.69 mW) | R11, R10 |
 | Power | reported | loader 4.28, smem 142.2, block 177.3 mW at 937.5 MHz | R6 | loader 4.85, smem 161.3, block 201.3 mW at 1066.7 MHz | R10, R11 |
 | DRC and LVS | no error beyond a stock block's | pass at every level | R6 | pass at every level | R10, R11 |
-| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | loader_8533 95.2%, smem_8533 43.9%, glu_8533 35.0% with two of its four seeds (two not finished, listed in `signoff/pending`); no marker | `make drc-seeds-8533`, D3 |
+| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | **loader_8533 95.2%, smem_8533 43.9%, glu_8533 46.8%**; no marker | `make drc-seeds-8533`, D3 |
 | Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 | loader 6.76%, smem 2.40%, glu 7.52% (whole block 5.71%) | `make targets-8533`, R11 |
 | SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 | loader 3.82%, smem 3.63%, glu 5.06% (block 3.95%) | `make targets-8533`, R11 |
 | Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 | 58.3% / 52.7% synthesized on 1.0's core, 61.6% / 53.6% placed, 67.3% / 54.0% routed | P2, R11 |
