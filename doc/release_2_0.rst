@@ -131,7 +131,11 @@ A clean-clone ``make signoff`` of commit a9e2f88 (run R12) rebuilt 1.0's and 1.1
 netlists and views byte for byte as in run R9, and the grade's as layout e, and passed all 38 of
 its steps, every whole run with ``--release`` and SIGNOFF PASS at all seven levels; the
 session's end killed the whole runs of glu_eco1 and glu_8533, which ran again in the same clone
-in a second sitting. The whole runs' DRC draws and four further draws at each level of the grade
+in a second sitting. A clean clone of commit 1f6a010 ran the whole target in one sitting
+(run R13, 3 h 52 min on a loaded machine): every level rebuilt byte for byte as in R12, ``38
+passed, 0 failed``, SIGNOFF PASS at all seven levels with ``--release``; sign-off's lock check
+had no locked copy beside that clone and reported itself not applicable, which R12 shows
+passing. The whole runs' DRC draws and four further draws at each level of the grade
 found no marker beyond the stock rules (run D3: 95.2%, 43.9% and 46.8% of the windows of
 loader_8533, smem_8533 and glu_8533).
 

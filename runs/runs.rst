@@ -536,3 +536,15 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - as R6, R9, R10 and R11
+   * - R13 (:doc:`r13_clean_clone_one_sitting`)
+     - 1f6a010
+     - all seven
+     - clean-clone ``make -j3 signoff`` in one sitting, 13,925 s: 1.0 and 1.1 byte for byte as
+       R9, 2.0 as layout e; 38 passed, 0 failed, SIGNOFF PASS at all seven levels with
+       ``--release``; sign-off's lock check not applicable (no locked copy beside the clone)
+     - as R6, R9, R10 and R11
+     - 0
+     - as R6, R9, R10 and R11
+     - 0
+     - 0
+     - as R6, R9, R10 and R11

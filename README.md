@@ -47,7 +47,12 @@ routing holds back 15% of M7. Flat timing across the levels reads +32.5 ps setup
 rebuilt 1.0's and 1.1's DEFs, netlists and views byte for byte as in R9 and 2.0's as layout e,
 and passed all 38 of its steps with SIGNOFF PASS under `--release` at all seven levels; the
 session's end killed its last two whole runs (glu_eco1, glu_8533), which ran again in the same
-clone in a second sitting. The whole run's DRC draw and four further draws at every level of 2.0
+clone in a second sitting. A clean clone of commit 1f6a010, the same sources again, ran the whole
+`make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4 THREADS=4` in one sitting in 3 h 52 min on a
+loaded machine, rebuilt every level byte for byte as R12 and ended `38 passed, 0 failed`, with
+SIGNOFF PASS under `--release` at all seven levels (run R13; sign-off's lock check found no
+locked copy beside that clone and reported itself not applicable, so R12 is the run that shows
+it). The whole run's DRC draw and four further draws at every level of 2.0
 found no marker beyond the stock rules (run D3). `signoff/pending` is empty.
 
 ![Release 2.0's top, from `make pictures-8533` on layout e of run R11 (commit c00ddb0): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
@@ -159,7 +164,7 @@ command does not measure.
 | `make ci` | sign-off of lock, design, bench, coverage and mutants at every level of 1.0 and 1.1, and of lock, design and bench at the levels of 2.0; SMEM of 1.0 and of 2.0 through placement with the equivalence of each netlist; early sign-off at every level; the four-state runs; the floorplan checks; the pending list check |
 | `make place` | every level from synthesis through placement, in `build/` |
 | `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
-| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1 beside release 2.0), then the whole sign-off run of all seven levels, the released ones with `--release`, and the project's own checks on the three tops with their selftests; `SIGNOFF_LANES` runs steps side by side |
+| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1 beside release 2.0), then the whole sign-off run of all seven levels, the released ones with `--release`, and the project's own checks on the three tops with their selftests; `SIGNOFF_LANES` runs steps side by side (`make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4 THREADS=4` took 3 h 52 min on 15 cores beside other runs, run R13) |
 | `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift`, `make port-budgets`, `make mutant-compare` | the project's own checks of what the command does not measure, each with a `-selftest` target |
 | `make handoff` | the hand-off folder of every level (GDS, LEF, Liberty, netlists, SPEF, SDC, reports) with its manifest, in `build/handoff` |
 | `make handoff-commit-views` | copies the LEF and Liberty of every level into `views/` with their manifest |
