@@ -256,7 +256,8 @@ and the two below were fixed in the plan.
        ``glu_eco1`` with ``--release``, which allows nothing open, and CI
        fails when ``signoff/pending`` names one of them.
      - ``make signoff``, whose whole runs of the released levels carry
-       ``--release``. The CI steps ``pending`` (no row of a released level)
+       ``--release`` (runs R12 and R13: SIGNOFF PASS at each of the seven
+       levels from a clean clone). The CI steps ``pending`` (no row of a released level)
        and ``pending-selftest``, which adds a row ``glu:slack`` for 2 ps of
        hold lost at FF and is seen to fail on it; run R10 shows ``make
        ci-step-pending`` failing on that row in ``signoff/pending`` itself.
