@@ -160,7 +160,7 @@ command does not measure.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
+| `bash .ci/run` | the test command: stops at once when the build folder's disk has less free than `CI_MIN_FREE_GB` (10 GB unless set; a run took about 5 GB at its peak), installs what it needs, then runs `make ci` |
 | `make ci` | sign-off of lock, design, bench, coverage and mutants at every level of 1.0 and 1.1, and of lock, design and bench at the levels of 2.0; SMEM of 1.0 and of 2.0 through placement with the equivalence of each netlist; early sign-off at every level; the four-state runs; the floorplan checks; the pending list check |
 | `make place` | every level from synthesis through placement, in `build/` |
 | `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
