@@ -178,6 +178,7 @@ include flow/handoff.mk
 include flow/drc_seeds.mk
 include scripts/mutant_compare.mk
 include eco/glu_eco1.mk
+include eco/glu_8533.mk
 ifeq ($(GRADE),)
 include eco/glu_eco1_checks.mk
 include eco/glu_eco1_drc.mk

@@ -37,16 +37,16 @@ EARLY_VARS_glu_8533 := $(EARLY_VARS_glu)
 
 # Steps of each phase run side by side; the second phase reads what the flow built in the first
 CI_PHASE_1 := $(foreach level,$(CI_LEVELS) $(CI_LEVELS_8533),function-$(level)) flow flow-8533 pending pending-selftest
-CI_PHASE_2 := equiv equiv-8533 xcheck xcheck-glu_eco1 $(foreach level,$(CI_LEVELS) $(CI_LEVELS_8533),early-$(level)) \
+CI_PHASE_2 := equiv equiv-8533 xcheck xcheck-glu_eco1 xcheck-8533 $(foreach level,$(CI_LEVELS) $(CI_LEVELS_8533),early-$(level)) \
 	floorplan-smem floorplan-smem-8533 floorplan-selftest
 CI_STEPS   := $(CI_PHASE_1) $(CI_PHASE_2)
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 # Run every step, also after a failure, and count them
-# The patched copy of 1.1's sources and the outline are made first, since steps of both phases
-# and both grades read them.
-ci: eco-sources $(OUTLINE)
+# The patched copies of the sources of 1.1 and 2.0 and the outline are made first, since steps of
+# both phases and both grades read them.
+ci: eco-sources sources-8533 $(OUTLINE)
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/summary; passed=0; failed=0; \
 	for phase in "$(CI_PHASE_1)" "$(CI_PHASE_2)"; do \
@@ -70,14 +70,19 @@ ci: eco-sources $(OUTLINE)
 	test $$failed -eq 0
 
 # Sources, design description, testbench, coverage and mutants of each level
-# Coverage joined at the RTL freeze. The 8533 grade's RTL is 1.1's, whose coverage and mutants
-# run at glu_eco1, so its levels run the lock, the design and the bench at the new period.
+# Coverage joined at the RTL freeze. The partitions of the 8533 grade have 1.1's RTL, whose
+# coverage and mutants run at loader and smem, so they run the lock, the design and the bench at the
+# new period. The grade's top has the mended crossings and runs them all.
 $(addprefix ci-step-function-,$(CI_LEVELS)): ci-step-function-%:
 	$(if $(filter glu_eco1,$*),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources)
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
 
-$(addprefix ci-step-function-,$(CI_LEVELS_8533)): ci-step-function-%: eco-sources
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
+CI_CHECKS_loader_8533 := lock,design,bench
+CI_CHECKS_smem_8533   := lock,design,bench
+CI_CHECKS_glu_8533    := lock,design,bench,coverage,mutants
+
+$(addprefix ci-step-function-,$(CI_LEVELS_8533)): ci-step-function-%: sources-8533
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS_$*) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/signoff_$*
 
 # SMEM through global placement, and the other levels' synthesis
 ci-step-flow:
@@ -157,6 +162,7 @@ xcheck:
 
 ci-step-xcheck: xcheck
 ci-step-xcheck-glu_eco1: xcheck-glu_eco1
+ci-step-xcheck-8533: xcheck-8533
 
 # Released levels kept off the pending list
 # Their sign-off runs with --release, which allows nothing open, and a row naming one of them

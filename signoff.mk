@@ -6,7 +6,7 @@ SIGNOFF_STEPS := run-loader run-smem run-loader_8533 run-smem_8533 run-glu run-g
 	mutant-compare flat-timing-selftest clock-targets-selftest targets-selftest scan-shift-selftest \
 	port-budgets-selftest mutant-compare-selftest \
 	flat-timing-glu_eco1 clock-targets-glu_eco1 targets-glu_eco1 scan-shift-glu_eco1 \
-	port-budgets-glu_eco1 xcheck xcheck-glu_eco1 flat-timing-selftest-glu_eco1 clock-targets-selftest-glu_eco1 \
+	port-budgets-glu_eco1 xcheck xcheck-glu_eco1 xcheck-8533 flat-timing-selftest-glu_eco1 clock-targets-selftest-glu_eco1 \
 	targets-selftest-glu_eco1 port-budgets-selftest-glu_eco1 eco-equiv-selftest eco-points-selftest pending \
 	flat-timing-8533 clock-targets-8533 targets-8533 scan-shift-8533 port-budgets-8533
 
@@ -67,7 +67,7 @@ signoff: layouts
 # runs/signoff.csv. A level of the 8533 grade does too once its figures are recorded and the
 # pending list names none of its items, and records them while none are; SIGNOFF_FLAGS adds
 # options. The ECO's configuration and the grade's
-# read the patched copy of the RTL and testbench.
+# read their patched copies of the RTL and testbench.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-run-,$(LEVELS) glu_eco1): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS)
@@ -81,7 +81,8 @@ $(addprefix signoff-run-,$(addsuffix _8533,$(LEVELS))): signoff-run-%:
 	echo "$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags"; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags
 
-signoff-run-glu_eco1 $(addprefix signoff-run-,$(addsuffix _8533,$(LEVELS))): eco-sources
+signoff-run-glu_eco1: eco-sources
+$(addprefix signoff-run-,$(addsuffix _8533,$(LEVELS))): sources-8533
 
 # Project scripts for what the command does not judge, and their selftests
 $(addprefix signoff-,$(filter-out run-%,$(SIGNOFF_STEPS))): signoff-%:

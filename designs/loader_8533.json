@@ -1,14 +1,14 @@
 {
   "top": "glu_loader",
   "files": [
-    "build/glu_eco1/src/rtl/glu_pkg.sv",
-    "build/glu_eco1/src/rtl/glu_clock_gate.sv",
-    "build/glu_eco1/src/rtl/glu_loader_dedup.sv",
-    "build/glu_eco1/src/rtl/glu_loader_accept.sv",
-    "build/glu_eco1/src/rtl/glu_loader_request.sv",
-    "build/glu_eco1/src/rtl/glu_loader_buffer.sv",
-    "build/glu_eco1/src/rtl/glu_loader_output.sv",
-    "build/glu_eco1/src/rtl/glu_loader.sv"
+    "build/src_8533/rtl/glu_pkg.sv",
+    "build/src_8533/rtl/glu_clock_gate.sv",
+    "build/src_8533/rtl/glu_loader_dedup.sv",
+    "build/src_8533/rtl/glu_loader_accept.sv",
+    "build/src_8533/rtl/glu_loader_request.sv",
+    "build/src_8533/rtl/glu_loader_buffer.sv",
+    "build/src_8533/rtl/glu_loader_output.sv",
+    "build/src_8533/rtl/glu_loader.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,21 +34,21 @@
   "bench": {
     "top": "glu_tb",
     "files": [
-      "build/glu_eco1/src/rtl/glu_sync.sv",
-      "build/glu_eco1/src/rtl/glu_reset_sync.sv",
-      "build/glu_eco1/src/rtl/glu_sram_256x128.sv",
-      "build/glu_eco1/src/rtl/glu_smem_fill.sv",
-      "build/glu_eco1/src/rtl/glu_smem_queue.sv",
-      "build/glu_eco1/src/rtl/glu_smem_arbiter.sv",
-      "build/glu_eco1/src/rtl/glu_smem_bank.sv",
-      "build/glu_eco1/src/rtl/glu_smem_lane.sv",
-      "build/glu_eco1/src/rtl/glu_smem.sv",
-      "build/glu_eco1/src/rtl/glu_ahb_csr.sv",
-      "build/glu_eco1/src/rtl/glu_ctrl_cdc.sv",
-      "build/glu_eco1/src/rtl/glu_status_cdc.sv",
-      "build/glu_eco1/src/rtl/glu.sv",
-      "build/glu_eco1/src/tb/glu_ref_model.sv",
-      "build/glu_eco1/src/tb/glu_tb.sv"
+      "build/src_8533/rtl/glu_sync.sv",
+      "build/src_8533/rtl/glu_reset_sync.sv",
+      "build/src_8533/rtl/glu_sram_256x128.sv",
+      "build/src_8533/rtl/glu_smem_fill.sv",
+      "build/src_8533/rtl/glu_smem_queue.sv",
+      "build/src_8533/rtl/glu_smem_arbiter.sv",
+      "build/src_8533/rtl/glu_smem_bank.sv",
+      "build/src_8533/rtl/glu_smem_lane.sv",
+      "build/src_8533/rtl/glu_smem.sv",
+      "build/src_8533/rtl/glu_ahb_csr.sv",
+      "build/src_8533/rtl/glu_ctrl_cdc.sv",
+      "build/src_8533/rtl/glu_status_cdc.sv",
+      "build/src_8533/rtl/glu.sv",
+      "build/src_8533/tb/glu_ref_model.sv",
+      "build/src_8533/tb/glu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -66,11 +66,14 @@
       "+test=csr",
       "+test=order",
       "+test=random_mix",
-      "+test=ahb_errors"
+      "+test=ahb_errors",
+      "+test=ctrl_in_core_reset",
+      "+test=status_after_fabric_reset",
+      "+test=synced_in_flight"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/glu_eco1/src/tb/glu_ref_model.sv",
+  "model": "build/src_8533/tb/glu_ref_model.sv",
   "platform": "asap7",
   "flow": {
     "config": null,

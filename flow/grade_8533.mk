@@ -1,7 +1,7 @@
 # Release 2.0, the LPDDR5X-8533 grade: the core clock at 937.5 ps on 1.0's outline
 
-# RTL of release 1.1, the patched copy that the ECO's make writes
-SYNTH_RTL_LIST := $(BUILD)/glu_eco1/src/rtl/files.f
+# RTL of release 1.1 with the crossings mended, the patched copy of eco/glu_8533.mk
+SYNTH_RTL_LIST := $(BUILD)/src_8533/rtl/files.f
 
 # Constraints of the grade
 # Shift mode runs at 10 ns as in 1.0, so SMEM keeps its shift constraints. The LOADER's hold

@@ -1432,6 +1432,152 @@ module glu_tb;
     check_counters("after the fabric resets");
   endtask
 
+  // CTRL written during a long core reset: the value from before the write must never land
+  task automatic test_ctrl_in_core_reset();
+    longint d;
+    longint r;
+    longint accepted_then [4];
+    longint land_limit;
+    bit [3:0] values [2] = '{4'h0, 4'h5};
+    start_up(4'hF);
+    wait_cycles(20);
+    for (int phase = 0; phase < 2; phase++) begin
+      note($sformatf("core reset with a write of CTRL 0x%0h about 100 cycles into it", values[phase]));
+      d = cycle + 4;
+      reset_assert_at = d;
+      reset_release_at = d + 100000;
+      wait_until_cycle(d + 100);
+      ahb_write_word(CTRL_ADDRESS, {28'd0, values[phase]});
+      for (int n = 0; n < 4; n++)
+        must_not_accept[n] = !values[phase][n];
+
+      // Hold the reset 800 ns past the write, then offer a vector on every LOADER from cycle 1
+      reset_release_at = cycle + longint'($ceil(800.0 / period_ns));
+      r = reset_release_at + 1;
+      wait_until_cycle(r);
+      for (int n = 0; n < 4; n++) begin
+        accepted_then[n] = accepted_count[n];
+        send(n, random_vector(16, DIRECTED_ROWS), n % 2);
+      end
+
+      // The enabled LOADERs take their vectors within 300 ns, and the others never
+      land_limit = r + longint'($ceil(300.0 / period_ns));
+      wait_until_cycle(land_limit);
+      for (int n = 0; n < 4; n++) begin
+        if (values[phase][n] && accepted_count[n] == accepted_then[n])
+          fail($sformatf("loader %0d took no vector within 300 ns of the core reset's release with CTRL 0x%0h",
+                         n, values[phase]));
+        if (!values[phase][n] && accepted_count[n] != accepted_then[n])
+          fail($sformatf("loader %0d took a vector after the core reset with CTRL 0x%0h", n, values[phase]));
+      end
+      wait_synced($sformatf("CTRL 0x%0h after the core reset", values[phase]));
+      for (int n = 0; n < 4; n++)
+        withdraw(n);
+      drain("after the core reset");
+    end
+    check_counters("after the core resets");
+  endtask
+
+  // Long fabric reset in peak traffic: TILES must never show a count older than 300 ns
+  task automatic test_status_after_fabric_reset();
+    real sample_time [$];
+    longint sample_tiles [$];
+    bit sampling;
+    bit [31:0] data;
+    real read_time;
+    longint floor_tiles;
+    longint ceiling_tiles;
+    int fresh_reads;
+    start_up(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      credit_mode[n] = CREDIT_PROMPT;
+      traffic_style[n] = STYLE_PEAK;
+    end
+    wait_cycles(200);
+
+    // Keep the bench's tile count of every cycle
+    sampling = 1'b1;
+    fork
+      while (sampling) begin
+        @(posedge clk);
+        sample_time.push_back($realtime);
+        sample_tiles.push_back(tiles_since_reset);
+      end
+    join_none
+
+    note("fabric reset held for 400 hclk cycles, then 12 reads of TILES");
+    fresh_reads = 0;
+    for (int k = 0; k < 12; k++) begin
+      if (k == 0)
+        fabric_reset_read(400, TILES_ADDRESS, data);
+      else
+        ahb_read_word(TILES_ADDRESS, data);
+      read_time = $realtime;
+      if (data == 0)
+        continue;
+      floor_tiles = 0;
+      ceiling_tiles = 0;
+      foreach (sample_time[i]) begin
+        if (sample_time[i] <= read_time - 300.0)
+          floor_tiles = sample_tiles[i];
+        if (sample_time[i] <= read_time)
+          ceiling_tiles = sample_tiles[i];
+      end
+      if (32'(floor_tiles) > data || data > 32'(ceiling_tiles + 4))
+        fail($sformatf("TILES read %0d at %0.1f ns after the fabric reset, expected %0d to %0d (at most 300 ns old)",
+                       data, read_time, floor_tiles, ceiling_tiles + 4));
+      fresh_reads++;
+    end
+    sampling = 1'b0;
+    if (fresh_reads == 0)
+      fail("TILES read 0 in all 12 reads after the fabric reset");
+    note($sformatf("%0d of 12 TILES reads after the fabric reset showed a count", fresh_reads));
+
+    // CTRL reads 0 after the fabric reset, so the LOADERs stop
+    wait_synced("CTRL 0 after the fabric reset");
+    wait_cycles(4);
+    for (int n = 0; n < 4; n++)
+      must_not_accept[n] = 1'b1;
+    stop_traffic();
+    for (int n = 0; n < 4; n++)
+      withdraw(n);
+    drain("after the fabric reset", 3000, 1'b0);
+    check_counters("after the fabric reset");
+  endtask
+
+  // CTRL written twice in quick succession: SYNCED must not read 1 while a round carries the first value
+  task automatic test_synced_in_flight();
+    bit [31:0] status;
+    bit seen;
+    start_up(4'h1);
+    for (int gap = 0; gap < 24; gap++) begin
+      // Vary the phase of the writes against the handshake rounds
+      repeat (gap % 12) @(negedge hclk);
+      must_not_accept[1] = 1'b0;
+      ahb_write_word(CTRL_ADDRESS, 32'h2);
+      repeat (3) @(negedge hclk);
+      ahb_write_word(CTRL_ADDRESS, 32'h1);
+
+      // From the first read of SYNCED = 1 on, only LOADER 0 may be ready
+      seen = 1'b0;
+      for (int poll = 0; poll < 400 && !seen; poll++) begin
+        read_status(status);
+        seen = status[8] === 1'b1;
+      end
+      if (!seen) begin
+        fail($sformatf("STATUS SYNCED never set after CTRL 0x2 then 0x1 (gap %0d)", gap));
+        continue;
+      end
+      must_not_accept[1] = 1'b1;
+      for (int c = 0; c < 64; c++) begin
+        @(posedge clk);
+        if (idx_ready[0] !== 1'b1)
+          fail($sformatf("idx0_ready low after STATUS read SYNCED with CTRL 0x1 (gap %0d)", gap));
+      end
+    end
+    check_counters("after the CTRL writes");
+  endtask
+
   // Each LOADER disabled and enabled in mid-traffic, with late credits
   task automatic test_enable();
     bit [3:0] enables;
@@ -1691,6 +1837,9 @@ module glu_tb;
       "fills":        test_fills();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "ctrl_in_core_reset":        test_ctrl_in_core_reset();
+      "status_after_fabric_reset": test_status_after_fabric_reset();
+      "synced_in_flight":          test_synced_in_flight();
       "enable":       test_enable();
       "csr":          test_csr();
       "order":        test_order();
