@@ -63,7 +63,12 @@ reason = "held while the request is pending and captured only when the synchroni
 
 [[crossing]]
 scheme = "static"
-from = ["u_loader*.req_mask"]
+from = [
+  "u_loader0.req_mask[16]", "u_loader0.req_mask[32]", "u_loader0.req_mask[33]", "u_loader0.req_mask[48]", "u_loader0.req_mask[49]", "u_loader0.req_mask[50]", "u_loader0.req_mask[64]", "u_loader0.req_mask[65]", "u_loader0.req_mask[66]", "u_loader0.req_mask[67]", "u_loader0.req_mask[80]", "u_loader0.req_mask[81]", "u_loader0.req_mask[82]", "u_loader0.req_mask[83]", "u_loader0.req_mask[84]", "u_loader0.req_mask[96]", "u_loader0.req_mask[97]", "u_loader0.req_mask[98]", "u_loader0.req_mask[99]", "u_loader0.req_mask[100]", "u_loader0.req_mask[101]", "u_loader0.req_mask[112]", "u_loader0.req_mask[113]", "u_loader0.req_mask[114]", "u_loader0.req_mask[115]", "u_loader0.req_mask[116]", "u_loader0.req_mask[117]", "u_loader0.req_mask[118]",
+  "u_loader1.req_mask[16]", "u_loader1.req_mask[32]", "u_loader1.req_mask[33]", "u_loader1.req_mask[48]", "u_loader1.req_mask[49]", "u_loader1.req_mask[50]", "u_loader1.req_mask[64]", "u_loader1.req_mask[65]", "u_loader1.req_mask[66]", "u_loader1.req_mask[67]", "u_loader1.req_mask[80]", "u_loader1.req_mask[81]", "u_loader1.req_mask[82]", "u_loader1.req_mask[83]", "u_loader1.req_mask[84]", "u_loader1.req_mask[96]", "u_loader1.req_mask[97]", "u_loader1.req_mask[98]", "u_loader1.req_mask[99]", "u_loader1.req_mask[100]", "u_loader1.req_mask[101]", "u_loader1.req_mask[112]", "u_loader1.req_mask[113]", "u_loader1.req_mask[114]", "u_loader1.req_mask[115]", "u_loader1.req_mask[116]", "u_loader1.req_mask[117]", "u_loader1.req_mask[118]",
+  "u_loader2.req_mask[16]", "u_loader2.req_mask[32]", "u_loader2.req_mask[33]", "u_loader2.req_mask[48]", "u_loader2.req_mask[49]", "u_loader2.req_mask[50]", "u_loader2.req_mask[64]", "u_loader2.req_mask[65]", "u_loader2.req_mask[66]", "u_loader2.req_mask[67]", "u_loader2.req_mask[80]", "u_loader2.req_mask[81]", "u_loader2.req_mask[82]", "u_loader2.req_mask[83]", "u_loader2.req_mask[84]", "u_loader2.req_mask[96]", "u_loader2.req_mask[97]", "u_loader2.req_mask[98]", "u_loader2.req_mask[99]", "u_loader2.req_mask[100]", "u_loader2.req_mask[101]", "u_loader2.req_mask[112]", "u_loader2.req_mask[113]", "u_loader2.req_mask[114]", "u_loader2.req_mask[115]", "u_loader2.req_mask[116]", "u_loader2.req_mask[117]", "u_loader2.req_mask[118]",
+  "u_loader3.req_mask[16]", "u_loader3.req_mask[32]", "u_loader3.req_mask[33]", "u_loader3.req_mask[48]", "u_loader3.req_mask[49]", "u_loader3.req_mask[50]", "u_loader3.req_mask[64]", "u_loader3.req_mask[65]", "u_loader3.req_mask[66]", "u_loader3.req_mask[67]", "u_loader3.req_mask[80]", "u_loader3.req_mask[81]", "u_loader3.req_mask[82]", "u_loader3.req_mask[83]", "u_loader3.req_mask[84]", "u_loader3.req_mask[96]", "u_loader3.req_mask[97]", "u_loader3.req_mask[98]", "u_loader3.req_mask[99]", "u_loader3.req_mask[100]", "u_loader3.req_mask[101]", "u_loader3.req_mask[112]", "u_loader3.req_mask[113]", "u_loader3.req_mask[114]", "u_loader3.req_mask[115]", "u_loader3.req_mask[116]", "u_loader3.req_mask[117]", "u_loader3.req_mask[118]",
+]
 reason = "mask bits that no row slot can set are tied low inside the LOADER, so its timing view gives them no clock"
 
 [[inserted]]
