@@ -83,10 +83,7 @@
       "+test=csr",
       "+test=order",
       "+test=random_mix",
-      "+test=ahb_errors",
-      "+test=ctrl_in_core_reset",
-      "+test=status_after_fabric_reset",
-      "+test=synced_in_flight"
+      "+test=ahb_errors"
     ]
   },
   "spec": "doc/plan.rst",

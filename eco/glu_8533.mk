@@ -1,7 +1,7 @@
 # Release 2.0: release 1.1's RTL and testbench with the crossings mended
 
 GRADE_SRC     := $(BUILD)/src_8533
-GRADE_PATCHES := eco/glu_8533_rtl.patch
+GRADE_PATCHES := eco/glu_8533_rtl.patch eco/glu_8533_tb.patch
 
 .PHONY: sources-8533
 
