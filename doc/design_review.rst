@@ -155,9 +155,10 @@ has no run or check yet.
        reset does not change, reloaded only when the handshake is idle and
        only after a settle wait that follows a reset of the sending side.
      - ``+test=fabric_reset`` and ``+test=core_reset`` (the copies converge
-       after each reset). RTL simulation cannot show metastability, so the
-       settle wait is argued in the plan's section on crossings. Crossing
-       check on the routed top: planned.
+       after each reset, and in release 2.0 no value from before a reset of
+       the receiving side lands after it). RTL simulation cannot show
+       metastability, so the settle wait is argued in the plan's section on
+       crossings. Crossing check on the routed top: planned.
    * - R15
      - The accept rule counted only rows already known, so after an idle
        start a second vector was accepted in cycle 1 and its latency was 44.

@@ -23,12 +23,13 @@ pins, partitions and supply grid and adds its few new flops to the existing
 ``hclk`` tree (see AHB-Lite slave). Its timing at the ports and
 the partitions' figures equal those of release 1.0 (run C1).
 
-Release 2.0 is the function of release 1.1 laid out again for the 8533 MT/s
-memory grade, at a core clock of 937.5 ps. It keeps the outline, the pins, the
-partition outlines and the structure of the clock tree and supply grid, so the
-tables of pins, partition origins and supply pins below hold for it too. Its
-clock, budgets and views are in Release 2.0 (8533 grade), and its measured
-figures come from its own layouts, in the run records of the grade.
+Release 2.0 is the function of release 1.1 with both clock-domain crossings
+mended (see Resets), laid out again for the 8533 MT/s memory grade, at a core
+clock of 937.5 ps. It keeps the outline, the pins, the partition outlines and
+the structure of the clock tree and supply grid, so the tables of pins,
+partition origins and supply pins below hold for it too. Its clock, budgets and
+views are in Release 2.0 (8533 grade), and its measured figures come from its
+own layouts, in the run records of the grade.
 
 Pins
 ====
@@ -1015,10 +1016,13 @@ with ``rst_n``. Hold ``test_mode`` and ``scan_en`` low in functional mode.
      - Pending sets, staging, tile buffers, station valid bits, request and beat
        credits, the core copy of CTRL (to 0), TILES and FILLS. The SRAM rows
        are kept and the pass-through bus keeps passing.
-     - Nothing. CTRL keeps its value, and the next handshake round brings it
-       back to the core, after which the enabled LOADERs accept vectors.
-       TILES and FILLS count from 0. SYNCED can read 1 during that round, so
-       it does not show that the LOADERs are running again.
+     - Nothing. CTRL keeps its value, and a handshake round brings it back
+       to the core within 300 ns of the release, after which the enabled
+       LOADERs accept vectors. SYNCED can read 1 during that round, so it
+       does not show that the LOADERs are running again. TILES and FILLS
+       count from 0. In releases 1.0 and 1.1 a CTRL write during the reset
+       can land one round later, and the LOADERs first run with the enables
+       from before it.
    * - ``ahb_reset_n`` (fabric)
      - Assert and release on rising edges of ``hclk``, and hold low for at
        least one ``hclk`` cycle. It is timed as an AHB-Lite input and has no
@@ -1029,8 +1033,10 @@ with ``rst_n``. Hold ``test_mode`` and ``scan_en`` low in functional mode.
        each LOADER stops after the vectors it has accepted.
      - Write CTRL with the enables you need, then read STATUS until SYNCED is
        1. A transfer in the first ``hclk`` cycle after the release is taken.
-       STATUS, TILES and FILLS read 0 until the first status round completes,
-       then show the core's counts, which this reset does not change.
+       STATUS, TILES and FILLS read 0 until a status round lands, then show
+       the core's counts, which this reset does not change. In releases 1.0
+       and 1.1 the first counts after a long reset can date from before it,
+       until the next round replaces them.
 
 The AMBA 3 AHB-Lite Protocol Specification (chapter Clock and Reset) allows an
 asynchronous assertion of HRESETn, but this slave samples its reset at each
@@ -1041,8 +1047,18 @@ acknowledge handshakes that run continuously. Each side sends from a holding
 register that its own reset does not change, and after a reset it waits before
 it reloads that register (6 ``hclk`` cycles for CTRL, 8 ``clk`` cycles for the
 status), so that the other side never captures a register that is changing.
-A CTRL write takes effect in the LOADERs at most 300 ns after the
-write, and STATUS, TILES and FILLS are at most 300 ns old.
+A CTRL write takes effect in the LOADERs at most 300 ns after the write, and
+STATUS, TILES and FILLS are at most 300 ns old.
+
+In release 2.0 the receiving side of each crossing, after its own reset,
+acknowledges a round that is already pending without capturing it, so no
+holding register loaded before that reset lands after it. SYNCED reads 1 only
+when both the last completed CTRL round and any round in flight carry the
+current CTRL value, so once software reads SYNCED = 1 the LOADERs run with CTRL
+until it is written again or the core is reset. Releases 1.0 and 1.1 capture
+the pending round after the release, and their SYNCED checks only the last
+completed round, so it can read 1 while a round in flight carries an older
+value.
 
 At the release of ``rst_n`` a fill in cycle 0 is ignored and one in cycle 1 is
 taken, and a pulse on ``tileN_credit`` in cycle 1 is ignored and one in cycle 2

@@ -10,9 +10,10 @@ and reset edges are defined in :doc:`plan`.
 
 This document describes release 1.1. Release 1.1 changes only the AHB-Lite
 slave, and wherever release 1.0 behaves differently, the text gives both.
-Release 2.0 has the ports, function and registers of release 1.1 cycle for
-cycle at a faster core clock, so only its clock and port budgets differ (see
-Clock and port budgets).
+Release 2.0 has the ports and registers of release 1.1 at a faster core clock,
+and the function of release 1.1 cycle for cycle except in the clock-domain
+crossings, which release 2.0 mends (see Registers). Otherwise only its clock and
+port budgets differ (see Clock and port budgets).
 
 Ports of ``glu``
 ================
@@ -270,13 +271,16 @@ Tile ports
 Each accepted vector produces exactly one tile on the same port. Tiles of one
 LOADER leave in acceptance order, and the four ports are independent of one
 another. A tile is four beats in four consecutive cycles with ``tileN_beat``
-counting 0 to 3, and ``tileN_valid`` is low between tiles. The beat formats are
-given in the plan (row-major, or transposed by 8x8 BF16 blocks).
+counting 0 to 3. ``tileN_valid`` is low while no beat is sent, and beat 0 can
+follow the previous tile's beat 3 directly. The beat formats are given in the
+plan (row-major, or transposed by 8x8 BF16 blocks).
 
-Without bank conflicts or fills, beat 0 leaves 29 cycles after the handshake at
-``LANES = 4`` (21 at ``LANES = 8`` for a vector into an idle LOADER), and the
-latency limit is 30 cycles. At ``LANES = 4`` this holds for every vector, into
-an idle LOADER, in a burst from idle and back to back at peak.
+Without bank conflicts or fills, beat 0 of a vector with D distinct rows leaves
+13 + D cycles after the handshake at ``LANES = 4`` (29 for 16 distinct rows).
+At ``LANES = 8`` a vector of 16 distinct rows into an idle LOADER leaves beat 0
+after 21 cycles. The latency limit is 30 cycles. At ``LANES = 4`` the figure of
+13 + D holds for every vector, into an idle LOADER, in a burst from idle and
+back to back at peak.
 
 Beat credits
 ------------
@@ -284,18 +288,21 @@ Beat credits
 A LOADER holds 8 beat credits after a core reset. A tile starts only when the
 LOADER holds at least 4, and each beat uses one. Each cycle in which
 ``tileN_credit`` is high returns one credit, also in a cycle in which a beat
-leaves. The LOADER counts credits in a 4-bit count without saturation, so the
-tensor core must never let it hold more than 15. While credits are withheld,
-complete tiles wait in their buffers and the LOADER stops accepting vectors
-once both buffers are taken.
+leaves. A pulse counts from the cycle after it, so with three credits held, a
+pulse in cycle c lets beat 0 leave in cycle c + 2 at the earliest. The LOADER
+counts credits in a 4-bit count without saturation, so the tensor core must
+never let it hold more than 15. While credits are withheld, complete tiles wait
+in their buffers and the LOADER stops accepting vectors once both buffers are
+taken.
 
 Return one credit for each beat received since the core reset. A pulse in
 cycle 1 after the release of ``rst_n`` is ignored. Every pulse from cycle 2 on
 is counted while the LOADER's clock runs, which is always the case while beats
 are owed. A surplus pulse (for a beat received before the reset) in cycle 2
 gives the LOADER nine credits, so the tensor core then receives a ninth beat and
-must have room for it. A surplus pulse after cycle 2 is counted when the LOADER
-is enabled or busy, and lost when its clock is stopped.
+must have room for it. A surplus pulse after cycle 2 is counted if the LOADER
+is enabled or busy in the pulse's cycle, and lost otherwise. An idle LOADER is
+enabled in exactly the cycles in which ``idxN_ready`` is high.
 
 L1 fill port
 ============
@@ -444,9 +451,9 @@ Registers
      - RO
      - 0
      - [3:0] LOADER N busy in bit N. [4] SMEM busy. [8] SYNCED, set when the
-       last completed handshake carried the current CTRL value, so the core
-       copy equals CTRL. SYNCED is 0 until the first handshake after a fabric
-       reset completes.
+       last completed CTRL round carried the current CTRL value and, in
+       release 2.0, a round in flight carries it too. SYNCED is 0 until the
+       first handshake after a fabric reset completes. Other bits read 0.
    * - 0x008
      - TILES
      - RO
@@ -466,18 +473,40 @@ Registers
        releases 1.1 and 2.0 and 0x474C0004 in release 1.0.
 
 Software tells release 1.0 from the later releases by ID bits [15:8]. Releases
-1.1 and 2.0 read the same ID, since their function is the same.
+1.1 and 2.0 read the same ID, since their ports and registers are the same.
 
 CTRL reaches the core, and STATUS, TILES and FILLS reach the fabric, through
-handshakes between the clock domains. A CTRL write takes effect in the LOADERs
-when its copy lands in the core, at most 300 ns after the write, and SYNCED
-reads 1 from then on until CTRL changes. SYNCED tells only that the last
-completed handshake carried the current CTRL value. After a core reset alone
-the core copy is 0 until the next round lands, and SYNCED can still read 1
-during that round. STATUS, TILES and FILLS show core values that are at most
-300 ns old. After a fabric reset they read 0 until the first status handshake
-completes, and then show the core's counts, which a fabric reset does not
-change.
+handshake rounds between the clock domains. A CTRL write takes effect in the
+LOADERs when its copy lands in the core, at most 300 ns after the write, and
+SYNCED reads 1 once that round completes, until CTRL changes. STATUS, TILES and
+FILLS show core values that are at most 300 ns old.
+
+In release 2.0 a read of SYNCED = 1 is never followed by LOADERs that run with
+another value while CTRL is unchanged and the core is not reset, because the
+core copy is either the value of the last completed round or that of the round
+in flight, and SYNCED checks both. In releases 1.0 and 1.1 SYNCED checks only
+the last completed round. It can then read 1 while a round in flight carries an
+older value, which lands in the core after the read.
+
+After the release of either reset alone, the core copy of CTRL lands within
+300 ns. After a core reset alone the core copy is 0 until the next round lands,
+and SYNCED can still read 1 during that round, because the fabric side does not
+see the core reset. While the core reset is active, STATUS, TILES and FILLS keep
+the values of the last status round before it. After a fabric reset they read 0
+until a status round lands, and then show the core's counts, which a fabric
+reset does not change.
+
+In release 2.0 the receiving side of a crossing never captures a value that was
+loaded before its own reset. A round that is pending at the release is
+acknowledged without a capture, so the first CTRL copy after a core reset
+carries CTRL as it is after the release, and the first counts after a fabric
+reset come from the first status round that starts after the release. In
+releases 1.0 and 1.1 the round that is pending at the release lands first. A
+CTRL write made during a core reset can then reach the core one round later, and
+until it does the LOADERs run with the enables from before the write. After a
+fabric reset, STATUS, TILES and FILLS first show counts loaded before the reset,
+which are as old as the reset is long, and the next round brings counts at most
+300 ns old.
 
 Partition pins
 ==============
@@ -704,8 +733,8 @@ CSR write during traffic
    enable is cleared, ``idxN_ready`` falls in the cycle in which the enable
    drops, and the LOADER finishes every vector it has accepted and sends its
    tiles as credits allow. Its clock gate closes only when it is idle with all
-   beat credits back. When the enable is set, ``idxN_ready`` can rise from the
-   cycle after the enable rises.
+   beat credits back. When the enable is set, ``idxN_ready`` can rise in the
+   cycle in which the enable rises.
 
 AHB-Lite transfers after an ERROR
    In release 1.1 the transfer offered in the second ERROR cycle is handled on
@@ -762,10 +791,11 @@ scan ports.
 A fabric reset is sampled at ``hclk`` edges. An AHB-Lite transfer whose address
 phase falls in a cycle in which ``ahb_reset_n`` is low is ignored and gets no
 ERROR response, and one in the first cycle in which ``ahb_reset_n`` is high is
-accepted. In release 1.1, when ``ahb_reset_n`` is low in either ERROR cycle,
-the slave returns to idle at the edge that ends that cycle. From that edge
-``ahb_readyout`` is 1 and ``ahb_resp`` is 0, and the rest of the ERROR response
-is not driven. A core reset does not disturb the AHB-Lite slave, and a fabric
-reset does not disturb the core ports. After a fabric reset alone the LOADERs
-accept vectors until CTRL = 0 reaches the core, and complete every vector they
-have accepted.
+accepted. A write whose data phase ends at an edge at which ``ahb_reset_n`` is
+low is not carried out, and CTRL reads 0. In release 1.1, when ``ahb_reset_n``
+is low in either ERROR cycle, the slave returns to idle at the edge that ends
+that cycle. From that edge ``ahb_readyout`` is 1 and ``ahb_resp`` is 0, and the
+rest of the ERROR response is not driven. A core reset does not disturb the
+AHB-Lite slave, and a fabric reset does not disturb the core ports. After a
+fabric reset alone the LOADERs accept vectors until CTRL = 0 reaches the core,
+and complete every vector they have accepted.

@@ -13,8 +13,8 @@ This plan is the GLU's specification. The behaviour at the ports and registers
 is given in :doc:`interface`, and the chip-level view in :doc:`integration`. It
 covers release 1.0, release 1.1, which changes only the AHB-Lite slave as an
 ECO on the layout of release 1.0 (see Release 1.1), and release 2.0, which is
-the function of release 1.1 laid out again for a core clock of 1066.7 MHz (see
-Release 2.0 (8533 grade)).
+the function of release 1.1 with both clock-domain crossings mended, laid out
+again for a core clock of 1066.7 MHz (see Release 2.0 (8533 grade)).
 
 Levels and sizes
 ================
@@ -114,9 +114,10 @@ different banks.
      - about 134,853
 
 ``LANES = 8`` has a limit of its own. A tile buffer is free only once its tile
-starts to leave, so with two buffers a LOADER accepts vector ``n + 2`` one cycle
-after tile ``n`` starts. At a latency of 21 cycles this caps a LOADER at about
-10.5 cycles a tile instead of the 8 cycles that two picks a cycle would allow.
+starts to leave, so with two buffers a LOADER accepts vector ``n + 2`` in the
+cycle of tile ``n``'s beat 0 at the earliest. At a latency of 21 cycles this
+caps a LOADER at about 10.5 cycles a tile instead of the 8 cycles that two picks
+a cycle would allow.
 Every figure below is for ``LANES = 4`` unless ``LANES = 8`` is named.
 
 Data flow
@@ -235,13 +236,14 @@ without bank conflicts. The first pick is in cycle 6 at both values of
      - 29 to 32
      - 21 to 24
 
-The latency from an accepted vector to its beat 0 is 29 cycles at ``LANES = 4``
-and 21 cycles at ``LANES = 8``, against a limit of 30 cycles without bank
-conflicts. At ``LANES = 4`` the accept rule below keeps it at 29 for every
-vector, whether the LOADER is idle, receives a burst from idle, or runs back to
-back at peak. No register may be added to the round trip from the LOADER to SMEM
-and back. If you need margin, let a row move from the request station straight
-into a free pending entry, which saves one cycle.
+The latency from an accepted vector of 16 distinct rows to its beat 0 is 29
+cycles at ``LANES = 4`` and 21 cycles at ``LANES = 8``, against a limit of 30
+cycles without bank conflicts. A vector with D distinct rows leaves beat 0
+13 + D cycles after its handshake at ``LANES = 4``, and the accept rule below
+keeps this for every vector, whether the LOADER is idle, receives a burst from
+idle, or runs back to back at peak. No register may be added to the round trip
+from the LOADER to SMEM and back. If you need margin, let a row move from the
+request station straight into a free pending entry, which saves one cycle.
 
 Request credits and staging
 ===========================
@@ -342,9 +344,10 @@ pick, and the next vector would wait behind it with a latency of 35 cycles.
 
 The first credit of a vector accepted by an idle LOADER is counted at the end of
 cycle ``h + 8``, so the next handshake comes in cycle ``h + 9`` at the
-earliest. A stream of vectors with nine or fewer distinct rows therefore runs
-at one vector every 9 cycles a LOADER, with a latency of 29 cycles for every
-vector.
+earliest. A stream of vectors with D distinct rows runs at one vector every 9
+cycles a LOADER for D of 5 or less. From D = 6 on, vector ``n + 2`` waits for
+beat 0 of tile ``n``, 13 + D cycles after vector ``n`` (see Tile buffers and
+tile order).
 
 Derivation at ``LANES = 8``. Two rows are picked and credited a cycle, so the
 count holds four granted rows, and the six cycles ``h`` to ``h + 5`` hold 12
@@ -370,11 +373,13 @@ four consecutive cycles. A younger tile that completes first waits, because a
 fill can delay the last row of an older vector.
 
 A buffer is free for a new vector when it holds no tile, or when its tile is the
-oldest, is complete and has started to leave. This is safe because the first
-return of the new vector reaches the buffer no sooner than 13 cycles after its
-handshake (7 cycles after its first pick), while the last beat of the old tile
-leaves within 4 cycles of the tile's start. This margin rests on the pipeline
-timing alone, and the protocol models do not check it.
+oldest, is complete and has started to leave. Vector ``n + 2`` can therefore be
+accepted in the cycle in which beat 0 of tile ``n`` is on ``tileN_*``. This is
+safe because the first return of the new vector reaches the buffer no sooner
+than 13 cycles after its handshake (7 cycles after its first pick), while the
+last beat of the old tile leaves within 4 cycles of the tile's start. This
+margin rests on the pipeline timing alone, and the protocol models do not check
+it.
 
 Beat credits and formats
 ------------------------
@@ -579,9 +584,10 @@ Core reset alone
 Every pending entry, staging register, tile buffer state, station valid bit and
 credit counter returns to its reset value. LOADERs hold 16 request credits and 8
 beat credits again. The core copy of CTRL is 0 and ``ctrl_landed`` is clear
-until the next handshake, so no LOADER accepts a vector before that. TILES and
-FILLS restart from 0. The SRAM contents are kept and the pass-through bus keeps
-passing. The tensor cores and the L1 are reset with the GLU.
+until the next capture (see Crossings), so no LOADER accepts a vector before
+that. TILES and FILLS restart from 0. The SRAM contents are kept and the
+pass-through bus keeps passing. The tensor cores and the L1 are reset with the
+GLU.
 
 Fabric reset alone
 ------------------
@@ -642,7 +648,9 @@ and acknowledge handshake that runs continuously. Each side sends from a holding
 register that has no reset, so the sending side's own reset does not change it,
 and that is loaded only when the handshake is idle (request low and synchronized
 acknowledge low). The receiving side captures the holding register while its
-synchronized request enables it (crossing scheme ``qualified``).
+synchronized request enables it (crossing scheme ``qualified``). After each
+completed round the sending side reloads its holding register and starts the
+next.
 
 .. list-table::
    :header-rows: 1
@@ -666,19 +674,33 @@ synchronized request enables it (crossing scheme ``qualified``).
    * - settle wait after a reset of the sending side
      - 6 ``hclk`` cycles
      - 8 core cycles
+   * - flag of the receiving side after its reset (release 2.0)
+     - core, reset by the core reset
+     - fabric, reset by ``ahb_reset_n``
 
-After each completed round the sending side reloads its holding register and
-starts the next, so after a reset of either side alone the copy converges to the
-source. ``ctrl_landed`` (core, reset 0) is set when the first capture after a
-core reset completes. ``cfg_enable`` of LOADER N is a register on the ungated
-clock holding ``ctrl_landed`` AND ``ctrl_copy[N]``.
+``ctrl_landed`` (core, reset 0) is set when the first capture after a core
+reset completes. ``cfg_enable`` of LOADER N is a register on the ungated clock
+holding ``ctrl_landed`` AND ``ctrl_copy[N]``.
+
+SYNCED (STATUS[8]) is computed on the fabric side. It is 0 after a fabric reset
+until the first round completes. In releases 1.0 and 1.1 it is 1 when the last
+completed round carried the current CTRL value. In release 2.0 it is 1 when the
+last completed round carried the current CTRL value and, while a round is in
+flight, ``ctrl_hold`` also carries it. The core copy is always the value of the
+last completed round or that of the round in flight, so in release 2.0 it
+equals CTRL whenever SYNCED reads 1, unless a core reset has cleared it. The
+fabric side does not see a core reset, so SYNCED can read 1 during the round
+after one.
+
+Reset of the sending side
+-------------------------
 
 A reset of the sending side drops its request at once, while the receiving side
 may still be capturing the holding register. The sending side therefore waits a
-fixed settle time after its reset before it reloads the holding register. The
-receiving side sees the request low after its two synchronizer stages and
-stops capturing one cycle later, which takes at most about four of its own
-cycles.
+fixed settle time after its reset before it reloads the holding register, and
+the first round after that wait brings the copy to the source. The receiving
+side sees the request low after its two synchronizer stages and stops capturing
+one cycle later, which takes at most about four of its own cycles.
 
 * CTRL side: the receiving core needs about 4 x 1.07 = 4.3 ns. The fabric reset
   lasts at least one ``hclk`` cycle and the wait adds 6, so the holding register
@@ -691,6 +713,30 @@ cycles.
 RTL simulation cannot show metastability, so this margin is the argument that no
 capture ever samples a holding register while it changes. The testbench checks
 only the values that the copies converge to after each reset.
+
+Reset of the receiving side
+---------------------------
+
+A reset of the receiving side holds its acknowledge low, so a round in flight
+stays pending with the holding register that was loaded before the reset.
+
+In release 2.0 the receiving side keeps a flag that its own reset clears. The
+flag is set once the synchronized request has been seen low, which is from the
+second cycle after the release of that reset on. While the flag is clear, a
+pending request is acknowledged without a capture. The sending side then
+completes that round, reloads its holding register from the current value, and
+the next round carries it, so no holding register loaded before a reset of the
+receiving side is captured after it. The settle waits are those of a reset of
+the sending side, and the copies keep the bound of 300 ns that
+:doc:`interface` gives, also after the release of either reset alone. After a
+fabric reset, STATUS, TILES and FILLS read 0 until the first status round that
+starts after the release lands.
+
+In releases 1.0 and 1.1 the pending round is captured after the release, so the
+first copy carries a value from before the reset and the copy converges only one
+round later. After a long core reset with a CTRL write during it, the LOADERs
+therefore first run with the enables from before the write. After a long fabric
+reset, STATUS, TILES and FILLS first show counts about as old as the reset.
 
 Floorplan
 =========
@@ -1448,15 +1494,15 @@ Release 2.0 (8533 grade)
 
 The memory system's next grade runs at 8533 MT/s. The core clock is that data
 rate divided by eight, 1066.7 MHz, and release 2.0 is the GLU at this core
-period of 937.5 ps. Its RTL is that of release 1.1, which gives it the function
-and register map of release 1.1 cycle for cycle, and ID reads 0x474C0104. It keeps the
-outline, partition outlines, pin sides, pin order and pin shapes of release
-1.0, and takes 1.0's place in the shader core. The 16 SRAMs and their
+period of 937.5 ps. Its RTL is that of release 1.1 with both clock-domain
+crossings mended (see Crossings), which gives it the register map of release 1.1
+and its function cycle for cycle outside the crossings, and ID reads 0x474C0104.
+It keeps the outline, partition outlines, pin sides, pin order and pin shapes of
+release 1.0, and takes 1.0's place in the shader core. The 16 SRAMs and their
 placement, the partitions, the H-tree script, the routing layers, the modes and
 the names of the clocks and ports are also those of release 1.0. Every level
-misses 937.5 ps on the layouts of release 1.0 (see Closing timing at
-937.5 ps), and the grade is therefore implemented again from synthesis at the
-new period.
+misses 937.5 ps on the layouts of release 1.0 (see Closing timing at 937.5 ps),
+and the grade is therefore implemented again from synthesis at the new period.
 
 The grade's levels are ``loader_8533``, ``smem_8533`` and ``glu_8533``. Each
 builds in ``build/NAME``, keeps its views in ``views/NAME/``, and is signed off
@@ -1479,8 +1525,10 @@ release 1.0 byte for byte and those of release 1.1 as in run C1.
      - 937.5 ps (1066.7 MHz)
    * - RTL, testbench and test list
      - the frozen RTL in ``rtl/`` and the testbench in ``tb/``
-     - release 1.1's, from the patched copy that the ECO's make writes in
-       ``build/glu_eco1/src``
+     - release 1.1's with the crossings mended (``eco/glu_8533_rtl.patch``),
+       and 1.1's testbench and test list, whose core_reset, fabric_reset and
+       enable runs go on with the crossing tests (``eco/glu_8533_tb.patch``),
+       in the copy ``build/src_8533``
    * - functional constraints
      - ``constraints/LEVEL_func.sdc``
      - ``constraints/LEVEL_8533_func.sdc``, with the budgets below

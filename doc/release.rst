@@ -75,6 +75,22 @@ Nothing is open in ``signoff/pending``. Limits of the figures:
   own hold cells (7.70% of its cell area against 8%) and, in the top's layout stages, the
   budget-timed test pins, which sign-off holds by case analysis (run B2).
 
+Known faults
+============
+
+The clock-domain crossings of this release carry three faults, which release
+2.0 mends in its RTL:
+
+* A CTRL write made during a long core reset can reach the core only one
+  handshake round after the release, so the LOADERs first run with the enables
+  from before the write.
+* After a long fabric reset, STATUS, TILES and FILLS first show counts from
+  before the reset, until the next status round replaces them.
+* SYNCED can read 1 while a CTRL round in flight carries another value, so the
+  LOADERs can run with that value after the read although CTRL is unchanged.
+
+:doc:`interface` gives the behaviour of each release.
+
 Sizes
 =====
 

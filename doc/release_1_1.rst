@@ -87,6 +87,22 @@ Closed and open
 The limits of release 1.0 stand for release 1.1, with its open items: the SRAM model has typical
 timing views only, the DRC deck samples windows, and the thinnest margins are 1.0's.
 
+Known faults
+============
+
+Release 1.1 keeps the clock-domain crossings of release 1.0 and with them three
+faults, which release 2.0 mends in its RTL:
+
+* A CTRL write made during a long core reset can reach the core only one
+  handshake round after the release, so the LOADERs first run with the enables
+  from before the write.
+* After a long fabric reset, STATUS, TILES and FILLS first show counts from
+  before the reset, until the next status round replaces them.
+* SYNCED can read 1 while a CTRL round in flight carries another value, so the
+  LOADERs can run with that value after the read although CTRL is unchanged.
+
+:doc:`interface` gives the behaviour of each release.
+
 Rebuilding
 ==========
 

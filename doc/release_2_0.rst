@@ -3,8 +3,9 @@ Release 2.0
 ===========
 
 Release 2.0 is the GLU for the memory system's 8533 MT/s grade, whose core clock, the data rate
-divided by eight, runs at 1066.7 MHz (937.5 ps). It has the function and register map of release
-1.1 cycle for cycle, and ID reads 0x474C0104 at ``LANES = 4``. Its outline, pins, partitions,
+divided by eight, runs at 1066.7 MHz (937.5 ps). It has the register map of release 1.1 and its
+function cycle for cycle outside the clock-domain crossings, which it mends, and ID reads
+0x474C0104 at ``LANES = 4``. Its outline, pins, partitions,
 SRAMs, H-tree and routing layers are those of release 1.0, so it takes 1.0's place in the shader
 core. :doc:`plan` gives its budgets and targets in its section on release 2.0, and
 :doc:`integration` its clock, port budgets, views and hand-off.
@@ -25,9 +26,13 @@ What changed
    * - Core clock
      - 937.5 ps (1066.7 MHz), from 1066.7 ps
    * - RTL and testbench
-     - those of release 1.1, from the patched copy in ``build/glu_eco1/src``, with 1.1's test
-       list. A further RTL change for the grade is a patch on 1.1's RTL, kept only where a path
-       in a report shows that implementation can't close it, and is listed here with that report.
+     - those of release 1.1 with both clock-domain crossings mended, in the copy
+       ``build/src_8533`` that ``eco/glu_8533.mk`` writes. ``eco/glu_8533_rtl.patch`` changes
+       ``glu_ctrl_cdc`` and ``glu_status_cdc`` only: after a reset of its receiving side a crossing
+       acknowledges a pending round without capturing it, and SYNCED also needs the round in
+       flight to carry CTRL (:doc:`interface`, Registers). The test list is 1.1's, and
+       ``eco/glu_8533_tb.patch`` makes its core_reset, fabric_reset and enable runs go on with
+       the three crossing tests of ``tb/glu_tb.sv``.
    * - Core port budgets
      - those of release 1.0 scaled by 937.5/1066.7 and rounded up: 370 ps at the index ports,
        414 ps at the tile ports, 453 ps at the fill port, 330 ps at the pass-through, 234.4 ps
@@ -52,7 +57,8 @@ What changed
        with the grade's limits and a ``[frozen]`` table that keeps 1.0's ports, pins, pin order
        and outline
    * - Software
-     - nothing changes, since the registers and ID are 1.1's
+     - nothing changes, since the registers and ID are 1.1's. SYNCED = 1 now also means that no
+       round in flight carries another value.
 
 Targets
 =======
