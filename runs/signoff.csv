@@ -22,19 +22,19 @@ glu_8533,bench_latency_cycles,29
 glu_8533,bench_peak_cycles_per_100_tiles,400
 glu_8533,bench_window_end_ns,3472
 glu_8533,bench_window_start_ns,1070.7
-glu_8533,cell_area_um2,2964.3
+glu_8533,cell_area_um2,2939.15
 glu_8533,core_area_um2,34058.2
 glu_8533,die_area_um2,89280.7
-glu_8533,excepted_endpoints,598
+glu_8533,excepted_endpoints,604
 glu_8533,exceptions,16
-glu_8533,hold_slack_ns,0.013457
+glu_8533,hold_slack_ns,0.013368
 glu_8533,max_delays_ns,0.9375
 glu_8533,period_ns,0.9375
-glu_8533,power_mw,201.299
-glu_8533,setup_slack_ns,0.073319
-glu_8533,synth_cells,8829
-glu_8533,timed_endpoints,24644
-glu_8533,wire_length_um,351538
+glu_8533,power_mw,201.317
+glu_8533,setup_slack_ns,0.044071
+glu_8533,synth_cells,8850
+glu_8533,timed_endpoints,24668
+glu_8533,wire_length_um,355892
 glu_eco1,bench_cycles_per_100_tiles,336.8
 glu_eco1,bench_latency_cycles,29
 glu_eco1,bench_peak_cycles_per_100_tiles,400
