@@ -1152,7 +1152,12 @@ against the model, checks that ``tex_out`` equals ``tex_in`` of two cycles
 before in every run, checks that no port accepts a transfer while the logic
 behind it is in reset, and tests each partition where it stands. Its runs are
 below, one simulation each. Every run but ``+test=ahb_errors``, which belongs
-to release 1.1, passes on the RTL of release 1.0.
+to release 1.1, passes on the RTL of release 1.0. In release 2.0 the
+``core_reset``, ``fabric_reset`` and ``enable`` runs go on with a test of the
+mended crossings each: a CTRL write during a long core reset must never let the
+enables from before it land, TILES read after a long fabric reset must be 0 or
+at most 300 ns old, and no read of SYNCED = 1 may be followed by a LOADER that
+runs with another CTRL value. These fail on the RTL of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1965,19 +1970,19 @@ output, 50 ps setup) are estimates. The run records of the grade give each
 level's cells, utilization, threshold voltage mix, slack and hold cells, and
 the lever used on each failing path.
 
-How the grade closed (runs P2, R10 and R11). Synthesis and timing-driven placement
+How the grade closed (runs P2, R10, R11 and R14). Synthesis and timing-driven placement
 at the new period closed every path inside the partitions: the first
 placement's only miss was ``idx_ready``, whose budgets left 44.5 ps for a
 100 ps path, and the re-split budgets above mended it. Repair then took SLVT
 only where a path needed it, so each level spent about 4 points of its 28%
-SLVT budget (LOADER 3.8%, SMEM 3.6%, top 5.1%), mostly on the LOADER's
+SLVT budget (LOADER 3.8%, SMEM 3.6%, top 4.6%), mostly on the LOADER's
 request compaction, SMEM's return lanes and the top's station and enable
 wires. One setting of the grade, named in ``flow/grade_8533.mk`` with its
 reason, finished the closure: the top's repair keeps 25 ps of setup in hand,
 because detailed routing and the hold trim took the TILES counter path,
 launched from registers on a LOADER's tap 63 ps after the counter's clock, to
--1.0 ps with 10 ps. No RTL change was needed, so the grade's RTL is release
-1.1's. Two more settings came from the layouts of run R11. Repair on SMEM's
+-1.0 ps with 10 ps. No RTL change was needed for timing. Two more settings
+came from the layouts of run R11. Repair on SMEM's
 global routes had taken out the port buffers of three inputs, which sign-off's
 electrical check wants, so the partitions' ECO stage buffers every input that
 meets logic with no buffer between (release 1.0's partitions have none). The
@@ -1986,19 +1991,23 @@ route on five pairs of pass-through bus nets sharing M7 tracks over
 ``u_loader3``, and routed clean once its global routing held back 15% of M7.
 Hold was closed where it arises:
 the LOADER holds ``idx_ready`` so that the top needs no hold cells ahead of
-that port, and the top's hold cells came to 7.52% of its cell area against
-7.70% in release 1.0.
+that port, and the top's hold cells came to 7.08% of its cell area on layout f,
+the top laid out again from the mended crossings (run R14), against 7.70% in
+release 1.0.
 
 Sign-off of release 2.0
 -----------------------
 
 Release 2.0 is signed off by the whole sign-off run of ``loader_8533``,
 ``smem_8533`` and ``glu_8533`` and by the project's own checks on the grade's
-layouts (flat timing, clock targets, targets, scan shift and port budgets).
+layouts (flat timing, clock targets, targets, scan shift, port budgets and the
+four-state run).
 Each configuration holds a ``[frozen]`` table against the final layout of
 release 1.0 of its level, which keeps ports, pins, pin order and outline. In
 CI the grade's levels run the lock, design and bench checks at the new period,
-and the coverage and mutants of release 1.1's RTL run at ``glu_eco1``. CI
+and ``glu_8533``, whose crossings differ from 1.1's, also runs coverage and
+mutants, which run on 1.1's RTL at ``glu_eco1``. CI also runs the four-state
+check of the grade's RTL. CI
 also places the grade's SMEM at 937.5 ps and synthesizes its other levels,
 proves the placed SMEM equal to the RTL, runs the early sign-off of every level
 of the grade, and runs the floorplan check on the grade's placed SMEM.

@@ -116,34 +116,31 @@ in its run records in runs/ and in the table of runs.
 Results
 =======
 
-The grade closed at 937.5 ps without an RTL change (runs P2, B4, R10 and R11), and every level
-gave SIGNOFF PASS in its recorded whole run: ``loader_8533`` (+39.6 ps setup at SS, +10.8 ps
-hold at FF, run R10), ``smem_8533`` (+48.8 / +14.3 ps) and ``glu_8533`` (+73.3 / +13.5 ps, IR
-drop 1.65% of 2.0%), the last two on layout e of run R11. Synthesis and timing-driven placement
-at the new period closed every path inside the partitions, with SLVT at 3.6% to 5.1% of the
-cells at each level against 28%. The LOADER's budgets at the west edge were re-split so that
-``idx_ready`` holds 30 ps after the mean clock arrival and the top needs no hold cells ahead of
-that port, and the top's repair keeps 25 ps of setup in hand. Layout e added two settings: the
-partitions' ECO stage buffers every input that repair left meeting logic directly (three of
-SMEM's), and the top's global routing holds back 15% of M7, without which the top's detailed
-route stalled on pass-through bus nets sharing M7 tracks over ``u_loader3``. On the final
-layouts the flat timing of the block reads +32.5 ps setup at SS and +11.1 ps hold at FF, the
-H-tree's taps lie within 7.3 ps with 417.4 ps of insertion and 81.2 ps of skew, the partition
-budgets hold at all four LOADER placements (least margin 17.1 ps), and the hold cells take
-6.76%, 2.40% and 7.52% of the cell area of LOADER, SMEM and the top. The README's table gives
-every figure beside 1.0's.
+The grade closed at 937.5 ps with no RTL change for timing (runs P2, B4, R10 and R11). Its RTL
+differs from 1.1's only in the mended crossings, whose tests fail on 1.1's RTL at every level of
+the grade (run R14). Every level gave SIGNOFF PASS with ``--release`` in run R14:
+``loader_8533`` (+39.6 ps setup at SS, +10.8 ps hold at FF) and ``smem_8533`` (+48.8 /
++14.3 ps) on the partitions of layout e, and ``glu_8533`` (+44.1 / +13.4 ps, IR drop 1.65% of
+2.0%) on layout f, the top laid out again from the mended RTL. Synthesis and timing-driven
+placement at the new period closed every path inside the partitions, with SLVT at 3.6% to 4.6%
+of the cells at each level against 28%. The LOADER's budgets at the west edge were re-split so
+that ``idx_ready`` holds 30 ps after the mean clock arrival and the top needs no hold cells
+ahead of that port, and the top's repair keeps 25 ps of setup in hand. Two settings came from
+layout e: the partitions' ECO stage buffers every input that repair left meeting logic directly
+(three of SMEM's), and the top's global routing holds back 15% of M7, without which layout d's
+top stalled in detailed routing on pass-through bus nets sharing M7 tracks over ``u_loader3``.
+Layout f needed no ECO or metal change. On the final layouts the flat timing of the block reads
++32.5 ps setup at SS and +11.1 ps hold at FF, the H-tree's taps lie within 8.3 ps with
+414.1 ps of insertion and 81.7 ps of skew, the partition budgets hold at all four LOADER
+placements (least margin 17.1 ps, in hold), and the hold cells take 6.76%, 2.40% and 7.08% of
+the cell area of LOADER, SMEM and the top. The README's table gives every figure beside 1.0's.
 
-A clean-clone ``make signoff`` of commit a9e2f88 (run R12) rebuilt 1.0's and 1.1's DEFs,
-netlists and views byte for byte as in run R9, and the grade's as layout e, and passed all 38 of
-its steps, every whole run with ``--release`` and SIGNOFF PASS at all seven levels; the
-session's end killed the whole runs of glu_eco1 and glu_8533, which ran again in the same clone
-in a second sitting. A clean clone of commit 1f6a010 ran the whole target in one sitting
-(run R13, 3 h 52 min on a loaded machine): every level rebuilt byte for byte as in R12, ``38
-passed, 0 failed``, SIGNOFF PASS at all seven levels with ``--release``; sign-off's lock check
-had no locked copy beside that clone and reported itself not applicable, which R12 shows
-passing. The whole runs' DRC draws and four further draws at each level of the grade
-found no marker beyond the stock rules (run D3: 95.2%, 43.9% and 46.8% of the windows of
-loader_8533, smem_8533 and glu_8533).
+Run R14 started from an empty build folder: every level of the three releases was rebuilt from
+the committed files with its committed views byte for byte, before the grade's top was laid out
+again. The whole runs' DRC draws and four further draws at each level of the grade found no
+marker beyond the stock rules on layout e (run D3: 95.2%, 43.9% and 46.8% of the windows of
+loader_8533, smem_8533 and glu_8533). On layout f only the whole run's own draw has run (188 of
+the top's 936 windows, no marker).
 
 Open
 ====
@@ -157,7 +154,7 @@ survivors listed (a LOADER slot's clock gate with its clock inverted, ``dup_load
 one request valid bit of SMEM's queue 3 stuck at 0); the testbench was locked while the grade
 closed, so no test was added for them. The top's detailed route on M7 is sensitive: a change of
 a few picoseconds in SMEM's views stalled it until M7 was held back, and why it stalled is not
-known (run R11).
+known (run R11). Layout f routed clean with the same setting.
 
 Rebuilding
 ==========

@@ -548,3 +548,16 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - as R6, R9, R10 and R11
+   * - R14 (:doc:`r14_crossings_8533`)
+     - 55b5147 to 19b8d88 (layout f: fbe7e5a)
+     - loader_8533, smem_8533, glu_8533 (glu, glu_eco1: crossings)
+     - every level rebuilt from an empty build folder, views byte for byte; crossings of 2.0
+       mended, three bench runs failing on 1.1's RTL at all three levels and passing on the
+       mended; top laid out again (layout f); whole runs: SIGNOFF PASS with ``--release`` at
+       all three levels; crossing waiver narrowed to 112 pins, crossings pass at glu and glu_eco1
+     - +44.1 (top), sign-off
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 2,939

@@ -35,57 +35,53 @@ fails on one (case G1).
 ![Release 1.1's ECO in the south strip of the top, from `make doc/eco_glu_eco1.png` on the layouts of run C1 (commit 3cedc61): the 51 added cells in red, the 15 removed in blue, the 227 nets routed again and the 15 whose wiring was taken out with their cells, 242 in all (run C3)](doc/eco_glu_eco1.png)
 
 Release 2.0 ([doc/release_2_0.rst](doc/release_2_0.rst)) is the same block for the memory
-system's 8533 MT/s grade, with its core clock at 1066.7 MHz (937.5 ps): release 1.1's RTL and
-function on release 1.0's outline, partitions, SRAMs, pins and H-tree, laid out again from
-synthesis as `loader_8533`, `smem_8533` and `glu_8533` (runs P2, B4, R10 and R11). No RTL change
-was needed. Every level of 2.0 gave SIGNOFF PASS in its recorded whole run: loader_8533 (+39.6 /
-+10.8 ps setup at SS / hold at FF, run R10), smem_8533 (+48.8 / +14.3 ps) and glu_8533 (+73.3 /
-+13.5 ps, IR 1.65% of 2.0%, DRC 0) on layout e of run R11 (commit c00ddb0), where the partitions'
-ECO stage buffers SMEM's three inputs that repair had left unbuffered and the top's global
-routing holds back 15% of M7. Flat timing across the levels reads +32.5 ps setup at SS and
-+11.1 ps hold at FF. A clean-clone `make signoff` of commit a9e2f88, the same sources with fewer records (run R12),
-rebuilt 1.0's and 1.1's DEFs, netlists and views byte for byte as in R9 and 2.0's as layout e,
-and passed all 38 of its steps with SIGNOFF PASS under `--release` at all seven levels; the
-session's end killed its last two whole runs (glu_eco1, glu_8533), which ran again in the same
-clone in a second sitting. A clean clone of commit 1f6a010, the same sources again, ran the whole
-`make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4 THREADS=4` in one sitting in 3 h 52 min on a
-loaded machine, rebuilt every level byte for byte as R12 and ended `38 passed, 0 failed`, with
-SIGNOFF PASS under `--release` at all seven levels (run R13; sign-off's lock check found no
-locked copy beside that clone and reported itself not applicable, so R12 is the run that shows
-it). The whole run's DRC draw and four further draws at every level of 2.0
-found no marker beyond the stock rules (run D3). `signoff/pending` is empty.
+system's 8533 MT/s grade, with its core clock at 1066.7 MHz (937.5 ps): release 1.1's RTL with
+both clock-domain crossings mended, on release 1.0's outline, partitions, SRAMs, pins and
+H-tree, laid out again from synthesis as `loader_8533`, `smem_8533` and `glu_8533`. After a
+reset of its receiving side a crossing acknowledges a pending round without capturing it, and
+SYNCED also needs the round in flight to carry CTRL (`eco/glu_8533_rtl.patch`). Releases 1.0
+and 1.1 carry these three faults, as their release notes say. The grade's bench goes on from its
+core_reset, fabric_reset and enable runs to a test of each fault (`eco/glu_8533_tb.patch`),
+and each of the three runs fails on 1.1's RTL at all three levels of the grade (run R14). The
+partitions are those of runs R10 and R11: loader_8533 (+39.6 / +10.8 ps setup at SS / hold at
+FF) and smem_8533 (+48.8 / +14.3 ps), where the partitions' ECO stage buffers SMEM's three
+inputs that repair had left unbuffered. The top was laid out again from the mended RTL as
+layout f (run R14, commit fbe7e5a), whose global routing holds back 15% of M7 as layout e's
+did: glu_8533 gives +44.1 / +13.4 ps, and flat timing across the levels reads +32.5 ps setup
+at SS and +11.1 ps hold at FF. Every level of 2.0 gave SIGNOFF PASS with `--release` in run R14. The whole run's DRC draw is the only one on
+layout f; the four further draws of run D3 were on layout e. `signoff/pending` is empty.
 
-![Release 2.0's top, from `make pictures-8533` on layout e of run R11 (commit c00ddb0): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
+![Release 2.0's top, from `make pictures-8533` on layout f of run R14 (commit fbe7e5a): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
 
 ## Targets and results
 
 Release 1.0 at 937.5 MHz (1,066.7 ps), on the layouts of run R6 (commit 280929e); release 2.0 at
-1066.7 MHz (937.5 ps), on layout e of run R11 (commit c00ddb0; the LOADER's layout is byte for
-byte layout c's of run R10, commit 89d353c).
+1066.7 MHz (937.5 ps), on layout f of run R14 (commit fbe7e5a; its partitions are byte for byte
+those of layout e of run R11, commit c00ddb0, whose LOADER is layout c's of run R10).
 
 | Target | Limit | 1.0 | Run | 2.0 | Run |
 |---|---|---|---|---|---|
-| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6 | 336.3 | whole runs of the 2.0 levels, R10, R11 |
-| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 | 400.0 | R10, R11 |
-| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 | 29 | R10, R11 |
-| Coverage, lines and branches | 90% | 100% at every level | R6 | 100% at loader_8533, smem_8533 and glu_8533 | R10, R11 |
-| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 | loader_8533 100% / 90%, smem_8533 96.7% / 100%, glu_8533 96.7% / 95% | R10, R11 |
-| Whole sign-off | SIGNOFF PASS | PASS at loader, smem, glu (and glu_eco1 for 1.1) | R6, R9 | PASS at loader_8533, smem_8533 and glu_8533 | R10 (loader), R11 |
-| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 | loader +39.6 / +10.8, smem +48.8 / +14.3, glu +73.3 / +13.5 ps | R10, R11 |
-| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 | +32.5 ps (SS) / +11.1 ps (FF), func; shift passes | `make flat-timing-8533`, R11 |
-| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 | 7.3 ps | `make clock-targets-8533`, R11 |
-| Insertion delay at SS | 595 ps | 438.0 ps | R6 | 417.4 ps | R11 |
-| Skew across the block at SS | 100 ps | 78.8 ps | R6 | 81.2 ps | R11 |
-| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 | glu 1.65% / loader 0.21%, smem 0.65% (SRAMs at 5.69 mW) | R11, R10 |
-| Power | reported | loader 4.28, smem 142.2, block 177.3 mW at 937.5 MHz | R6 | loader 4.85, smem 161.3, block 201.3 mW at 1066.7 MHz | R10, R11 |
-| DRC and LVS | no error beyond a stock block's | pass at every level | R6 | pass at every level | R10, R11 |
-| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | **loader_8533 95.2%, smem_8533 43.9%, glu_8533 46.8%**; no marker | `make drc-seeds-8533`, D3 |
-| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 | loader 6.76%, smem 2.40%, glu 7.52% (whole block 5.71%) | `make targets-8533`, R11 |
-| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 | loader 3.82%, smem 3.63%, glu 5.06% (block 3.95%) | `make targets-8533`, R11 |
+| Sustained workload, cycles per 100 tiles | 500 | 334.6 | bench `+test=workload`, R6 | 336.3 | whole runs of the 2.0 levels, R14 |
+| Peak, cycles per 100 tiles | 400 | 400.0 | bench `+test=peak`, R6 | 400.0 | R14 |
+| Latency, vector to first beat (cycles) | 30 | 29 | bench `+test=latency`, R6 | 29 | R14 |
+| Coverage, lines and branches | 90% | 100% at every level | R6 | 100% at loader_8533, smem_8533 and glu_8533 | R14 |
+| Mutants caught, all / control | 85% / 70% | loader 100% / 90%, smem 96.7% / 100%, glu 96.7% / 95% | R6 | loader_8533 100% / 90%, smem_8533 96.7% / 100%, glu_8533 96.7% / 95% | R14 |
+| Whole sign-off | SIGNOFF PASS | PASS at loader, smem, glu (and glu_eco1 for 1.1) | R6, R9 | PASS at loader_8533, smem_8533 and glu_8533, with `--release` | R14 |
+| Setup / hold slack, sign-off, SS and FF, both modes | 0 ps | loader +38.5 / +10.7, smem +102.6 / +13.9, glu +88.9 / +12.5 ps | R6 | loader +39.6 / +10.8, smem +48.8 / +14.3, glu +44.1 / +13.4 ps | R14 |
+| Setup / hold flat across the levels, extracted | 0 ps | +45.9 ps (SS) / +13.0 ps (FF), func; shift passes | `make flat-timing`, R6 | +32.5 ps (SS) / +11.1 ps (FF), func; shift passes | `make flat-timing-8533`, R14 |
+| Clock tap arrivals at SS | within 20 ps | 2.9 ps | `make clock-targets`, R6 | 8.3 ps | `make clock-targets-8533`, R14 |
+| Insertion delay at SS | 595 ps | 438.0 ps | R6 | 414.1 ps | R14 |
+| Skew across the block at SS | 100 ps | 78.8 ps | R6 | 81.7 ps | R14 |
+| Static IR drop, top / each partition | 2.0% / 1.0% | glu 1.45% / loader 0.16%, smem 0.53% | R6 | glu 1.65% / loader 0.21%, smem 0.65% (SRAMs at 5.69 mW) | R14 |
+| Power | reported | loader 4.28, smem 142.2, block 177.3 mW at 937.5 MHz | R6 | loader 4.85, smem 161.4, block 201.3 mW at 1066.7 MHz | R14 |
+| DRC and LVS | no error beyond a stock block's | pass at every level | R6 | pass at every level | R14 |
+| DRC windows, union of the whole run's draw and four further seeds | about two thirds of each die | **loader 98.4%, smem 46.4% (55.7% with eight further seeds), glu 46.3%**; no marker | `make drc-seeds`, D2 | **loader_8533 95.2%, smem_8533 43.9%, glu_8533 46.8% (layout e; layout f only its whole run's draw, 188 of 936 windows)**; no marker | `make drc-seeds-8533`, D3, R14 |
+| Hold buffers | under 8% of cell area | loader 5.95%, smem 2.29%, glu 7.70% (whole block 5.21%) | `make targets`, R6 | loader 6.76%, smem 2.40%, glu 7.08% (whole block 5.66%) | `make targets-8533`, R14 |
+| SLVT share of cells | at most 28% | loader 1.68%, smem 2.58%, glu 4.76% | `make targets`, R6 | loader 3.82%, smem 3.63%, glu 4.60% (block 3.88%) | `make targets-8533`, R14 |
 | Starting utilization | 58% LOADER, 52% SMEM | 57.9% / 52.2% at the floorplan, 66.8% / 54.0% routed | `make targets`, R6 | 58.3% / 52.7% synthesized on 1.0's core, 61.6% / 53.6% placed, 67.3% / 54.0% routed | P2, R11 |
-| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 | 23 chains, 160,084 bits, no mismatch | `make scan-shift-8533`, R11 |
-| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) | met: 17.1 ps in setup, 18.3 ps in hold | `make port-budgets-8533`, R11 (B4 on layout c: 43.9 / 18.1) |
-| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 | 150,999 routed | R11 |
+| Scan shift through every chain | no mismatch | 23 chains at the top, 160,086 bits, no mismatch | `make scan-shift`, R6 | 23 chains, 160,193 bits, no mismatch | `make scan-shift-8533`, R14 |
+| Partition port budgets at the four placements | every pin within its budget | met: 23.4 ps to spare in setup, 15.7 ps in hold | `make port-budgets`, R6 (B2) | met: 37.0 ps in setup, 17.1 ps in hold | `make port-budgets-8533`, R14 (B4 on layout c: 43.9 / 18.1) |
+| Placed cells | about 112,000 | 150,179 routed, 132,669 placed (synthesized 104,248) | R6, B2h, S1 | 150,879 routed | R14 |
 
 Figures come from the runs in [runs/](runs/runs.rst), where each run names its commit, and from
 the excerpts of the whole sign-off runs in [runs/signoff/](runs/signoff/). Run R6 is the
@@ -123,8 +119,8 @@ Limits of these figures:
   [doc/congestion_glu.png](doc/congestion_glu.png): a global route with each level's settings on
   its final placement, each gcell showing the worst layer's wire usage over its free tracks.
 
-`make pictures-8533` draws the same pictures of release 2.0 from layout e of run R11 (commit
-c00ddb0): [floorplan](doc/floorplan_glu_8533.png), placement of
+`make pictures-8533` draws the same pictures of release 2.0 from layout f of run R14 (commit
+fbe7e5a; the partitions' pictures are byte for byte those of layout e): [floorplan](doc/floorplan_glu_8533.png), placement of
 [LOADER](doc/placement_loader_8533.png) and [SMEM](doc/placement_smem_8533.png), and congestion
 of [LOADER](doc/congestion_loader_8533.png), [SMEM](doc/congestion_smem_8533.png) and
 [the top](doc/congestion_glu_8533.png). `make excerpts-8533` writes the worst flat paths and the
@@ -141,7 +137,7 @@ H-tree summary of 2.0 to [runs/handoff_8533/](runs/handoff_8533/).
 | `constraints/` | SDC for each level and mode (func, shift) |
 | `flow/` | the layout scripts, one a stage, and the per-level settings |
 | `views/` | the LEF and the Liberty at SS, TT and FF of every level, with their manifest, as built by `make handoff-commit-views` |
-| `eco/` | release 1.1: the RTL and testbench patches, the functional patch generator, the ECO stages and their make rules |
+| `eco/` | release 1.1: the RTL and testbench patches, the functional patch generator, the ECO stages and their make rules; release 2.0: the patches of the mended crossings and of the bench's crossing tests (`eco/glu_8533.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the sign-off configurations, the locked limits and the list of open items |
 | `scripts/` | the project's own checks and reports: floorplan and scan targets, flat timing, clock targets, hold, SLVT and utilization targets, scan shift trace, port budgets, DRC window coverage, the hold table, the H-tree report, the manifest and the pictures |
@@ -161,7 +157,7 @@ command does not measure.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: stops at once when the build folder's disk has less free than `CI_MIN_FREE_GB` (10 GB unless set; a run took about 5 GB at its peak), installs what it needs, then runs `make ci` |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level of 1.0 and 1.1, and of lock, design and bench at the levels of 2.0; SMEM of 1.0 and of 2.0 through placement with the equivalence of each netlist; early sign-off at every level; the four-state runs; the floorplan checks; the pending list check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants at every level of 1.0 and 1.1, and of lock, design and bench at the levels of 2.0 (with coverage and mutants at glu_8533, whose crossings differ from 1.1's); SMEM of 1.0 and of 2.0 through placement with the equivalence of each netlist; early sign-off at every level; the four-state runs; the floorplan checks; the pending list check |
 | `make place` | every level from synthesis through placement, in `build/` |
 | `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1 beside release 2.0), then the whole sign-off run of all seven levels, the released ones with `--release`, and the project's own checks on the three tops with their selftests; `SIGNOFF_LANES` runs steps side by side (`make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4 THREADS=4` took 3 h 52 min on 15 cores beside other runs, run R13) |
@@ -171,8 +167,8 @@ command does not measure.
 | `make final-glu_eco1`, `make views-glu_eco1` | release 1.1: the patched sources, the synthesis of the 1.1 RTL, the ECO stages on 1.0's top, its GDS and views, in `build/glu_eco1` |
 | `make flat-timing-glu_eco1` and the like | the project's own checks on release 1.1 (flat timing, clock targets, targets, scan shift, port budgets, four-state run) |
 | `make handoff-glu_eco1`, `make eco-commit-views` | 1.1's hand-off folder with its manifest in `build/handoff_glu_eco1` (also made by `make handoff`), and its committed views in `views/glu_eco1/` |
-| `make layouts-8533`, `make final-loader_8533` and the like | release 2.0, the 8533 grade: every level of 1.0's targets, built from 1.1's RTL at 937.5 ps in `build/NAME_8533` |
-| `make flat-timing-8533`, `make clock-targets-8533`, `make targets-8533`, `make scan-shift-8533`, `make port-budgets-8533` | the project's own checks on release 2.0 |
+| `make layouts-8533`, `make final-loader_8533` and the like | release 2.0, the 8533 grade: every level of 1.0's targets, built from 1.1's RTL with the mended crossings (`build/src_8533`) at 937.5 ps in `build/NAME_8533` |
+| `make flat-timing-8533`, `make clock-targets-8533`, `make targets-8533`, `make scan-shift-8533`, `make port-budgets-8533`, `make xcheck-8533` | the project's own checks on release 2.0 |
 | `make handoff-8533`, `make handoff-commit-views-8533`, `make pictures-8533`, `make excerpts-8533` | 2.0's hand-off folder `build/handoff_8533`, its committed views in `views/NAME_8533/`, its pictures and report excerpts (`runs/handoff_8533/`) |
 | `make pending` | fails when `signoff/pending` names an item of a released level (loader, smem, glu, glu_eco1); runs in CI with its selftest |
 | `make drc-seeds` | the drc check with four further seeds at every level, then `make drc-coverage` (with a selftest) |
