@@ -137,7 +137,9 @@ the cell area of LOADER, SMEM and the top. The README's table gives every figure
 
 Run R14 started from an empty build folder: every level of the three releases was rebuilt from
 the committed files with its committed views byte for byte, before the grade's top was laid out
-again. The whole runs' DRC draws and four further draws at each level of the grade found no
+again. A clean clone of commit 19b8d88 then ran ``make -j3 signoff`` in one sitting (run R15):
+every level rebuilt byte for byte as in R14, ``39 passed, 0 failed``, with SIGNOFF PASS under
+``--release`` at all seven levels and sign-off's lock check passing. The whole runs' DRC draws and four further draws at each level of the grade found no
 marker beyond the stock rules on layout e (run D3: 95.2%, 43.9% and 46.8% of the windows of
 loader_8533, smem_8533 and glu_8533). On layout f only the whole run's own draw has run (188 of
 the top's 936 windows, no marker).

@@ -177,4 +177,5 @@ Not run or not shown
 --------------------
 
 - DRC draws beyond each whole run's own: none were run on layout f.
+- Run R15 rebuilt this run's layouts in a clean clone and signed every level off again.
 - The four-state run's blind spot above.

@@ -561,3 +561,15 @@ The records next to this file give the causes and fixes.
      - 0
      - 0
      - 2,939
+   * - R15 (:doc:`r15_clean_clone_mended`)
+     - 19b8d88
+     - all seven
+     - clean-clone ``make -j3 signoff`` in one sitting, about 3 h 21 min: every level byte for
+       byte as R14; 39 passed, 0 failed, SIGNOFF PASS at all seven levels with ``--release``,
+       lock passing
+     - as R6, R9, R10 and R14
+     - 0
+     - as R6, R9, R10 and R14
+     - 0
+     - 0
+     - as R6, R9, R10 and R14

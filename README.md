@@ -48,7 +48,7 @@ FF) and smem_8533 (+48.8 / +14.3 ps), where the partitions' ECO stage buffers SM
 inputs that repair had left unbuffered. The top was laid out again from the mended RTL as
 layout f (run R14, commit fbe7e5a), whose global routing holds back 15% of M7 as layout e's
 did: glu_8533 gives +44.1 / +13.4 ps, and flat timing across the levels reads +32.5 ps setup
-at SS and +11.1 ps hold at FF. Every level of 2.0 gave SIGNOFF PASS with `--release` in run R14. The whole run's DRC draw is the only one on
+at SS and +11.1 ps hold at FF. Every level of 2.0 gave SIGNOFF PASS with `--release` in run R14, and a clean-clone `make -j3 signoff` of commit 19b8d88 rebuilt all seven levels byte for byte and passed its 39 steps with SIGNOFF PASS under `--release` at every level (run R15). The whole run's DRC draw is the only one on
 layout f; the four further draws of run D3 were on layout e. `signoff/pending` is empty.
 
 ![Release 2.0's top, from `make pictures-8533` on layout f of run R14 (commit fbe7e5a): the same floorplan and H-tree as 1.0, laid out again at 937.5 ps](doc/floorplan_glu_8533.png)
@@ -160,7 +160,7 @@ command does not measure.
 | `make ci` | sign-off of lock, design, bench, coverage and mutants at every level of 1.0 and 1.1, and of lock, design and bench at the levels of 2.0 (with coverage and mutants at glu_8533, whose crossings differ from 1.1's); SMEM of 1.0 and of 2.0 through placement with the equivalence of each netlist; early sign-off at every level; the four-state runs; the floorplan checks; the pending list check |
 | `make place` | every level from synthesis through placement, in `build/` |
 | `make layouts` | every level to GDS with its views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
-| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1 beside release 2.0), then the whole sign-off run of all seven levels, the released ones with `--release`, and the project's own checks on the three tops with their selftests; `SIGNOFF_LANES` runs steps side by side (`make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4 THREADS=4` took 3 h 52 min on 15 cores beside other runs, run R13) |
+| `make signoff` | `make layouts` (release 1.0, then the ECO of 1.1 beside release 2.0), then the whole sign-off run of all seven levels, the released ones with `--release`, and the project's own checks on the three tops with their selftests; `SIGNOFF_LANES` runs steps side by side (`make -j3 signoff SIGNOFF_LANES=3 SIGNOFF_JOBS=4 THREADS=4` took about 3 h 21 min on 15 cores beside other runs, run R15) |
 | `make flat-timing`, `make clock-targets`, `make targets`, `make scan-shift`, `make port-budgets`, `make mutant-compare` | the project's own checks of what the command does not measure, each with a `-selftest` target |
 | `make handoff` | the hand-off folder of every level (GDS, LEF, Liberty, netlists, SPEF, SDC, reports) with its manifest, in `build/handoff` |
 | `make handoff-commit-views` | copies the LEF and Liberty of every level into `views/` with their manifest |
