@@ -276,11 +276,12 @@ follow the previous tile's beat 3 directly. The beat formats are given in the
 plan (row-major, or transposed by 8x8 BF16 blocks).
 
 Without bank conflicts or fills, beat 0 of a vector with D distinct rows leaves
-13 + D cycles after the handshake at ``LANES = 4`` (29 for 16 distinct rows).
-At ``LANES = 8`` a vector of 16 distinct rows into an idle LOADER leaves beat 0
-after 21 cycles. The latency limit is 30 cycles. At ``LANES = 4`` the figure of
-13 + D holds for every vector, into an idle LOADER, in a burst from idle and
-back to back at peak.
+13 + D cycles after the handshake at ``LANES = 4`` (29 for 16 distinct rows),
+or in the cycle after the previous tile's beat 3 if that is later. At
+``LANES = 8`` a vector of 16 distinct rows into an idle LOADER leaves beat 0
+after 21 cycles. The latency limit is 30 cycles. At ``LANES = 4`` this holds
+for every vector, into an idle LOADER, in a burst from idle and back to back at
+peak.
 
 Beat credits
 ------------

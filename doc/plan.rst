@@ -239,9 +239,10 @@ without bank conflicts. The first pick is in cycle 6 at both values of
 The latency from an accepted vector of 16 distinct rows to its beat 0 is 29
 cycles at ``LANES = 4`` and 21 cycles at ``LANES = 8``, against a limit of 30
 cycles without bank conflicts. A vector with D distinct rows leaves beat 0
-13 + D cycles after its handshake at ``LANES = 4``, and the accept rule below
-keeps this for every vector, whether the LOADER is idle, receives a burst from
-idle, or runs back to back at peak. No register may be added to the round trip
+13 + D cycles after its handshake at ``LANES = 4``, or in the cycle after the
+previous tile's beat 3 if that is later, and the accept rule below keeps this
+for every vector, whether the LOADER is idle, receives a burst from idle, or
+runs back to back at peak. No register may be added to the round trip
 from the LOADER to SMEM and back. If you need margin, let a row move from the
 request station straight into a free pending entry, which saves one cycle.
 
